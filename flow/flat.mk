@@ -68,3 +68,12 @@ $(FLAT_PLACED)/pimento_pce.v: $(FLAT_PLACED_TOP)
 $(FLAT_PLACED)/pce_bank.v: $(FLAT_PLACED_BANK)
 	mkdir -p $(FLAT_PLACED)
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | openroad -no_init -exit /dev/stdin > $@.log 2>&1
+
+# layout figures of both levels and the whole design, with the bench's BIST run
+FIGURES_BANK_DB ?= $(abspath $(BUILD))/flow/pce_bank/results/asap7/pce_bank/base/6_final.odb
+FIGURES_TOP_DB ?= $(abspath $(BUILD))/flow/pimento_pce/results/asap7/pimento_pce/base/6_final.odb
+FIGURES_BENCH_LOG ?= $(abspath $(BUILD))/signoff/pimento_pce/bench/run.test=bist.log
+
+.PHONY: layout-figures
+layout-figures:
+	$(PYTHON) scripts/layout_figures.py --bank $(FIGURES_BANK_DB) --top $(FIGURES_TOP_DB) --bench-log '$(FIGURES_BENCH_LOG)'
