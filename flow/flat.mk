@@ -33,7 +33,7 @@ flat-timing:
 	@start=$$(date +%s); \
 	$(FLAT_MAKE) -k -j$(FLAT_JOBS) flat-runs; status=$$?; \
 	{ \
-	  echo "flat timing, $(FLAT_PARASITICS) parasitics, slack in ps"; \
+	  echo "flat timing of pimento_pce with four pce_bank, parasitics: $(FLAT_PARASITICS), slack in ps"; \
 	  echo "mode  corner | setup WNS       TNS  fail | hold WNS       TNS  fail | DR-1 setup  hold | DR-2 setup  hold |   s   | verdict"; \
 	  for run in $(FLAT_RUNS); do \
 	    cat $(FLAT_OUT)/$$run/summary.txt 2>/dev/null || { echo "$$run did not finish: $$(tail -n 1 $(FLAT_OUT)/$$run.log)"; status=1; }; \

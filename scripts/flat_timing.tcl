@@ -4,7 +4,7 @@ set corner $::env(FLAT_CORNER)
 set reports $::env(FLAT_REPORTS)
 set parasitics [expr {[info exists ::env(FLAT_PARASITICS)] ? $::env(FLAT_PARASITICS) : "spef"}]
 file mkdir $reports
-file delete $reports/summary.txt $reports/review_paths.rpt
+file delete $reports/summary.txt $reports/paths.txt $reports/review_paths.rpt
 
 proc fail {message} {
   puts "flat_timing: FAIL $::mode $::corner: $message"
@@ -27,6 +27,16 @@ if {$mode ni {func shift bist}} {
 set sdc constraints/pimento_pce_$mode.sdc
 if {![file readable $sdc]} {
   fail "$sdc can't be read; run from the project's root"
+}
+
+# inputs
+set top_netlist [input_file FLAT_TOP_NETLIST]
+set bank_netlist [input_file FLAT_BANK_NETLIST]
+if {$parasitics eq "spef"} {
+  set top_spef [input_file FLAT_TOP_SPEF]
+  set bank_spef [input_file FLAT_BANK_SPEF]
+} elseif {$parasitics ne "none"} {
+  fail "FLAT_PARASITICS is $parasitics, not spef or none"
 }
 
 # liberty
@@ -58,8 +68,6 @@ foreach file $liberty {
 }
 
 # netlists
-set top_netlist [input_file FLAT_TOP_NETLIST]
-set bank_netlist [input_file FLAT_BANK_NETLIST]
 read_verilog $bank_netlist
 read_verilog $top_netlist
 if {![link_design pimento_pce]} {
@@ -87,9 +95,7 @@ puts "flat_timing: linked pimento_pce from $top_netlist and pce_bank from $bank_
 if {$parasitics eq "none"} {
   set note "no parasitics: wire delays are zero and clocks ideal, for development on a placed database only"
   puts "flat_timing: note: $note"
-} elseif {$parasitics eq "spef"} {
-  set top_spef [input_file FLAT_TOP_SPEF]
-  set bank_spef [input_file FLAT_BANK_SPEF]
+} else {
   read_spef $top_spef
   foreach bank $banks {
     read_spef -path $bank $bank_spef
@@ -100,17 +106,16 @@ if {$parasitics eq "none"} {
   set handle [open $reports/annotation.rpt]
   set annotation [read $handle]
   close $handle
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "no count of unannotated drivers in $reports/annotation.rpt"
   }
-  if {$unannotated > 0} {
-    fail "$unannotated drivers have no parasitics, see $reports/annotation.rpt"
+  if {$unannotated > 0 || $partial > 0} {
+    fail "$unannotated drivers without parasitics and $partial partly without, see $reports/annotation.rpt"
   }
 
   # the SDC propagates the built tree and measures the port budgets from it
   set ::clock_tree_built 1
-} else {
-  fail "FLAT_PARASITICS is $parasitics, not spef or none"
 }
 
 # constraints
@@ -212,7 +217,7 @@ foreach channel [list stdout $handle] {
   dict for {name sides} $review {
     dict for {side path} $sides {
       lassign $path slack startpoint boundary endpoint
-      puts $channel "$mode $corner $name [expr {$side eq "max" ? "setup" : "hold"}] $slack ps: $startpoint, $boundary, $endpoint"
+      puts $channel "$mode $corner $name [expr {$side eq "max" ? "setup" : "hold"}] [slack_of $review $name $side] ps: $startpoint, $boundary, $endpoint"
     }
   }
   puts $channel "$mode $corner $note"

@@ -7,8 +7,9 @@ import os
 import re
 import sys
 
+# Importing check_floorplan starts this script again under openroad -python when odb is missing.
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import check_floorplan as floorplan  # noqa: E402  (re-runs this script under openroad -python when odb is missing)
+import check_floorplan as floorplan  # noqa: E402
 import odb  # noqa: E402
 
 SLVT_LIMIT_PCT = 28.0
