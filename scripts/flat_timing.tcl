@@ -120,6 +120,9 @@ if {$parasitics eq "none"} {
 
 # constraints
 source $sdc
+if {$parasitics eq "spef"} {
+  set_propagated_clock [all_clocks]
+}
 
 # The bank's own SDC derates its SRAMs, whose views are typical only. The top's SDC sees the bank
 # as a macro and derates only the reorder register files, so the bank's rule is repeated here.
