@@ -226,7 +226,7 @@ def check_routing(report, block, targets, config):
     for key, target in (("MIN_ROUTING_LAYER", wanted["min_layer"]), ("MAX_ROUTING_LAYER", wanted["max_layer"])):
         if config.get(key) != target:
             problems.append(f"{key} is {config.get(key)}, target {target}")
-    top = layer_index(tech, wanted["max_layer"])
+    top = layer_index(tech, wanted.get("max_supply_layer", wanted["max_layer"]))
     for net in block.getNets():
         for swire in net.getSWires():
             for shape in swire.getWires():
@@ -235,7 +235,8 @@ def check_routing(report, block, targets, config):
                     problems.append(f"{net.getName()} has supply wires on {layer.getName()}")
                     break
     report.result("routing", not problems,
-                  f"layers {wanted['min_layer']} to {wanted['max_layer']} in the settings and the supply grid"
+                  f"signal layers {wanted['min_layer']} to {wanted['max_layer']} in the settings, supply grid "
+                  f"up to {wanted.get('max_supply_layer', wanted['max_layer'])}"
                   + (f"; {problems[:5]}" if problems else ""))
 
 

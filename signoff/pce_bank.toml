@@ -70,3 +70,8 @@ hold = { test_scan_enable = 0, test_mode = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched after synthesis by the flow's own scripts"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes to another clock branch, open while the launching clock is low"

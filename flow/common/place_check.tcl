@@ -39,8 +39,33 @@ estimate_parasitics -placement
 with_output_to_variable text {
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -generated_clocks -loops
 }
-if {[string trim $text] ne ""} {
-  fail "check_setup:\n[string trim $text]"
+# An endpoint that only a set_max_delay bounds (the reset synchronizer's first stage) counts as
+# unconstrained there, so each one is taken only if its worst path ends at a max_delay.
+set section ""
+set rest {}
+foreach line [split $text \n] {
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} {
+    set section endpoints
+    continue
+  }
+  if {$section eq "endpoints" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    sta::redirect_string_begin
+    report_checks -to [get_pins $pin] -path_delay max -format full
+    set path [sta::redirect_string_end]
+    if {[regexp {\smax_delay\n} $path] && [regexp {slack \(MET\)} $path]} {
+      puts "check: $pin bounded by set_max_delay alone"
+    } else {
+      lappend rest "unconstrained endpoint $pin"
+    }
+    continue
+  }
+  set section ""
+  if {[string trim $line] ne ""} {
+    lappend rest $line
+  }
+}
+if {[llength $rest]} {
+  fail "check_setup:\n[join $rest \n]"
 }
 puts "check: check_setup read"
 

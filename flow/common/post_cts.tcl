@@ -1,6 +1,149 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 # port budgets count from the mean clock arrival, which exists only once the tree is built
 set ::clock_tree_built 1
 source $::env(PCE_FLOW_SDC)
+estimate_parasitics -placement
+
+# nets of the ungated register tree, walked down from the clock port through buffers
+proc ungated_tree {block port} {
+  set term [$block findBTerm $port]
+  if {$term == "NULL" || [$term getNet] == "NULL"} {
+    utl::error FLW 854 "clock tree: no net on port $port"
+  }
+  set nets {}
+  set queue [list [$term getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|CLKBUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output != "NULL" && [$output getNet] != "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+
+# the registers that launch into a macro, through the test mux and any repair buffers
+proc launchers {inst} {
+  set found {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] && [$iterm getNet] != "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net [lsort -unique $frontier] {
+      set source [driver $net]
+      if {$source == "NULL"} {
+        continue
+      }
+      set cell [$source getInst]
+      if {[[$cell getMaster] isBlock]} {
+        continue
+      }
+      if {[$cell findITerm CLK] != "NULL"} {
+        lappend found $cell
+        continue
+      }
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $found]
+}
+
+# Each detached macro clock pin gets a buffer of its own, fed from the ungated tree at the point
+# whose arrival puts the macro about a lead ahead of the mean of its launching registers. Macro
+# inputs need 50 ps of hold, and their launchers sit on gated branches that the builder balances
+# only coarsely, so matching the leaf alone left hundreds of picoseconds of hold to buffer.
+set lead $::env(PCE_CTS_MACRO_LEAD)
+set taps {}
+foreach net [ungated_tree $block clk] {
+  set source [driver $net]
+  if {$source == "NULL"} {
+    continue
+  }
+  set pin [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+  lassign [[$source getInst] getLocation] x y
+  lappend taps [list $net $x $y [get_property $pin arrival_max_rise]]
+}
+set buffer_master [[ord::get_db] findMaster $::env(PCE_CTS_MACRO_BUFFER)]
+set count 0
+foreach entry $::pce_detached {
+  lassign $entry inst pin old
+  set registers [launchers $inst]
+  if {![llength $registers]} {
+    utl::error FLW 853 "clock tree: no launching registers found for [$inst getName]"
+  }
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [clock_arrival $register]}]
+  }
+  set target [expr {$sum / [llength $registers] - $lead}]
+
+  set box [[$inst findITerm $pin] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+    # about 1 ps a micron of clock wire and 20 ps for the buffer
+    set estimate [expr {$arrival + 20.0 + $distance}]
+    # taps beyond 40 um count as if late by the rest of the distance again
+    set cost [expr {abs($estimate - $target) + max(0.0, $distance - 40.0) * 2.0}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $estimate $distance]
+    }
+  }
+  lassign $best cost net estimate distance
+
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_macro_$count"]
+  set out [odb::dbNet_create $block "clknet_macro_$count"]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  [$inst findITerm $pin] connect $out
+  set outline [$inst getBBox]
+  if {$px - [$outline xMin] < [$outline xMax] - $px} {
+    set bx [expr {[$outline xMin] - 3 * $dbu}]
+  } else {
+    set bx [expr {[$outline xMax] + 3 * $dbu}]
+  }
+  $buffer setLocation $bx $py
+  $buffer setPlacementStatus PLACED
+  incr count
+  utl::info FLW 852 [format "clock tree: %s/%s from %s, %d launchers at %.1f ps mean, macro about %.1f ps (target %.1f), %.1f um" \
+    [$inst getName] $pin [$net getName] [llength $registers] [expr {$target + $lead}] $estimate $target $distance]
+}
+detailed_placement
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -1,42 +1,54 @@
 set block [ord::get_db_block]
+set db [ord::get_db]
 set chains [expr {[info exists ::env(PCE_SCAN_CHAINS)] ? $::env(PCE_SCAN_CHAINS) : 4}]
 set in_port [expr {[info exists ::env(PCE_SCAN_IN)] ? $::env(PCE_SCAN_IN) : "test_scan_in"}]
 set out_port [expr {[info exists ::env(PCE_SCAN_OUT)] ? $::env(PCE_SCAN_OUT) : "test_scan_out"}]
+set banks [expr {[info exists ::env(PCE_SCAN_BANKS)] ? $::env(PCE_SCAN_BANKS) : ""}]
+set lockup_master [$db findMaster $::env(PCE_SCAN_LOCKUP)]
+if {$lockup_master == "NULL"} {
+  utl::error FLW 840 "scan stitch: no lockup cell $::env(PCE_SCAN_LOCKUP)"
+}
 set column [expr {16 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
-set flops {}
+# scan flops by clock branch
+set branches [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] != "NULL" && [$inst findITerm SE] != "NULL"} {
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+  if {[$inst findITerm SI] == "NULL" || [$inst findITerm SE] == "NULL"} {
+    continue
   }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock == "NULL"} {
+    utl::error FLW 841 "scan stitch: [$inst getName] has no clock"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend branches [$clock getName] [list $inst $x $y]
 }
-if {![llength $flops]} {
+if {![dict size $branches]} {
   utl::error FLW 841 "scan stitch: no scan flops"
 }
 
-# bands north to south, each run east on its upper half and back west on its lower half
-set flops [lsort -integer -decreasing -index 2 $flops]
-set total [llength $flops]
-set order {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set path {}
-  foreach part [list [lrange $band 0 [expr {$half - 1}]] [lrange $band $half end]] direction {increasing decreasing} {
-    set columns [dict create]
-    foreach flop $part {
-      dict lappend columns [expr {[lindex $flop 1] / $column}] $flop
-    }
-    set keys [lsort -integer -$direction [dict keys $columns]]
-    set turn 0
-    foreach key $keys {
-      set sense [expr {$turn % 2 ? "increasing" : "decreasing"}]
-      lappend path {*}[lsort -integer -$sense -index 2 [dict get $columns $key]]
-      incr turn
-    }
+# branches north to south by their middle, each walked in columns that turn at its ends
+set keyed {}
+dict for {name flops} $branches {
+  set sum 0
+  foreach flop $flops {
+    incr sum [lindex $flop 2]
   }
-  lappend order $path
+  lappend keyed [list $name [expr {$sum / [llength $flops]}]]
+}
+set order {}
+set turn 0
+foreach entry [lsort -integer -decreasing -index 1 $keyed] {
+  set columns [dict create]
+  foreach flop [dict get $branches [lindex $entry 0]] {
+    dict lappend columns [expr {[lindex $flop 1] / $column}] $flop
+  }
+  set direction [expr {$turn % 2 ? "decreasing" : "increasing"}]
+  foreach key [lsort -integer -$direction [dict keys $columns]] {
+    set sense [expr {$turn % 2 ? "increasing" : "decreasing"}]
+    lappend order {*}[lsort -integer -$sense -index 2 [dict get $columns $key]]
+    incr turn
+  }
 }
 
 proc port_side_net {block name direction} {
@@ -65,9 +77,49 @@ proc port_side_net {block name direction} {
   return [list $net NULL]
 }
 
+proc drop_if_dead {net} {
+  if {$net == "NULL"} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc reconnect {iterm net} {
+  set old [$iterm getNet]
+  if {$old != "NULL"} {
+    $iterm disconnect
+    drop_if_dead $old
+  }
+  $iterm connect $net
+}
+
+# A lockup latch, open while the launching clock is low, stands wherever the chain passes to
+# another clock branch, so that shift hold there does not depend on the skew between branches.
+set ::pce_lockups 0
+proc lockup {block master data clock x y} {
+  set name "scan_lockup_$::pce_lockups"
+  incr ::pce_lockups
+  set latch [odb::dbInst_create $block $master $name]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $data
+  [$latch findITerm CLK] connect $clock
+  set out [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out
+  return $out
+}
+
 # SDFH has only QN, so the shifted data inverts at every flop
-proc output_net {block inst} {
-  set iterm [$inst findITerm QN]
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net == "NULL"} {
     set net [odb::dbNet_create $block "[$inst getName]_scan"]
@@ -76,39 +128,47 @@ proc output_net {block inst} {
   return $net
 }
 
+set total [llength $order]
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
+  set segment [lrange $order [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
   lassign [port_side_net $block "$in_port\[$chain\]" input] net
-  foreach flop [lindex $order $chain] {
-    set inst [lindex $flop 0]
-    set si [$inst findITerm SI]
-    if {[$si getNet] != "NULL"} {
-      $si disconnect
+  set clock NULL
+
+  foreach flop $segment {
+    lassign $flop inst x y
+    set here [[$inst findITerm CLK] getNet]
+    if {$clock != "NULL" && $here != $clock} {
+      set net [lockup $block $lockup_master $net $clock $x $y]
     }
-    $si connect $net
-    set net [output_net $block $inst]
+    reconnect [$inst findITerm SI] $net
+    set net [output_net $block $inst QN]
+    set clock $here
+  }
+
+  # chain k of every partition follows the level's own segment
+  foreach name $banks {
+    set bank [$block findInst $name]
+    if {$bank == "NULL"} {
+      utl::error FLW 844 "scan stitch: no partition $name"
+    }
+    lassign [$bank getLocation] x y
+    set net [lockup $block $lockup_master $net $clock $x $y]
+    reconnect [$bank findITerm "$in_port\[$chain\]"] $net
+    set net [output_net $block $bank "$out_port\[$chain\]"]
+    set clock [[$bank findITerm clk] getNet]
   }
 
   lassign [port_side_net $block "$out_port\[$chain\]" output] old buffer
   if {$buffer != "NULL"} {
-    set pin [$buffer findITerm A]
-    $pin disconnect
-    $pin connect $net
+    reconnect [$buffer findITerm A] $net
   } else {
     set term [$block findBTerm "$out_port\[$chain\]"]
     $term disconnect
     $term connect $net
   }
-  foreach iterm [$old getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-    odb::dbNet_destroy $old
-  }
-  lappend lengths [llength [lindex $order $chain]]
+  drop_if_dead $old
+  lappend lengths [llength $segment]
 }
 
-utl::info FLW 843 "scan stitch: $chains chains of $lengths flops, north to south"
+utl::info FLW 843 "scan stitch: $chains chains of $lengths flops over [dict size $branches] clock branches, $::pce_lockups lockup latches, then [llength $banks] partitions"

@@ -49,9 +49,20 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PCE_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PCE_COMMON)/post_detail_place.tcl
 export PCE_SCAN_CHAINS = 4
+export PCE_SCAN_LOCKUP = DLLx1_ASAP7_75t_L
 
 # clock tree and repair
+export PRE_CTS_TCL = $(PCE_COMMON)/pre_cts.tcl
+export PCE_CTS_DETACH = fakeram*
+export PCE_CTS_MACRO_LEAD = 30
+export PCE_CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+# levels balanced across the clock gates, whose branches the builder otherwise leaves up to 100 ps apart
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PCE_COMMON)/post_cts.tcl
 export PCE_FLOW_SDC = $(SDC_FILE)
+
+# routing and layout
+# the kit's fakerams have no GDS, so the merge keeps them as empty cells
+export GDS_ALLOW_EMPTY = fakeram.*

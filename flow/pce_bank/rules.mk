@@ -16,7 +16,7 @@ BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BANK_RUN = $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common
 
 .PHONY: bank-synth bank-floorplan bank-place bank-place-check bank-cts bank-route bank-final
-.PHONY: bank-abstract bank-check bank-stats bank-paths bank-congestion bank-image bank-clean
+.PHONY: bank-abstract bank-check bank-stats bank-paths bank-congestion bank-image bank-clocks bank-clean
 
 bank-synth:
 	$(BANK_FLOW) synth
@@ -53,6 +53,11 @@ bank-abstract:
 bank-check:
 	$(PYTHON) scripts/check_floorplan.py --targets flow/pce_bank/targets.json \
 		--results $(BANK_RESULTS) --config flow/pce_bank/config.mk
+
+# insertion delay and skew of the tree, each corner in a session of its own
+bank-clocks:
+	$(BANK_RUN)/clock_report.tcl RUN_LOG_NAME_STEM=clock_slow PCE_STAGE=$(or $(STAGE),6_final) PCE_CLOCK_CORNER=slow PCE_FLOW_SDC=$(CURDIR)/constraints/pce_bank_flow.sdc
+	$(BANK_RUN)/clock_report.tcl RUN_LOG_NAME_STEM=clock_fast PCE_STAGE=$(or $(STAGE),6_final) PCE_CLOCK_CORNER=fast PCE_FLOW_SDC=$(CURDIR)/constraints/pce_bank_flow.sdc
 
 bank-stats:
 	$(BANK_RUN)/stats.tcl RUN_LOG_NAME_STEM=stats PCE_STAGE=$(or $(STAGE),3_place)

@@ -61,8 +61,17 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PCE_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PCE_COMMON)/post_detail_place.tcl
 export PCE_SCAN_CHAINS = 4
+export PCE_SCAN_LOCKUP = DLLx1_ASAP7_75t_L
+export PCE_SCAN_BANKS = u_bank0 u_bank1 u_bank2 u_bank3
 
 # clock tree and repair
+# the register files join the register tree after it is built, the partitions stay on the
+# builder's macro tree, which counts their own insertion delay from their views
+export PRE_CTS_TCL = $(PCE_COMMON)/pre_cts.tcl
+export PCE_CTS_DETACH = fakeregfile*
+export PCE_CTS_MACRO_LEAD = 30
+export PCE_CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PCE_COMMON)/post_cts.tcl
@@ -70,3 +79,7 @@ export PCE_FLOW_SDC = $(SDC_FILE)
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PCE_TOP)/final_rc.tcl
+
+# layout
+BANK_GDS ?= $(PCE_ROOT)/build/flow/pce_bank/results/asap7/pce_bank/base/6_final.gds
+export ADDITIONAL_GDS = $(BANK_GDS)

@@ -17,7 +17,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow
 
 .PHONY: top-synth top-floorplan top-place top-place-check top-place-repair top-cts top-route top-final
-.PHONY: top-check top-stats top-early top-image top-route-estimate top-clean
+.PHONY: top-check top-stats top-early top-image top-route-estimate top-clocks top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -60,6 +60,14 @@ top-route-estimate:
 	mkdir -p $(abspath $(BUILD))/flow/scratch_top
 	$(TOP_RUN)/common/route_estimate.tcl RUN_LOG_NAME_STEM=3_11_route_estimate PCE_STAGE=3_place \
 		PCE_REPORT_DIR=$(abspath $(BUILD))/flow/scratch_top
+
+# insertion delay and skew of the tree, each corner in a session of its own, with the partition's
+# own mean insertion from its report at the same corner
+BANK_REPORTS = $(abspath $(BUILD))/flow/pce_bank/reports/asap7/pce_bank/base
+bank_insertion = $(shell sed -n 's/^registers .* mean \([0-9.]*\) max.*/\1/p' $(BANK_REPORTS)/clock_6_final_$(1).txt)
+top-clocks:
+	$(TOP_RUN)/common/clock_report.tcl RUN_LOG_NAME_STEM=clock_slow PCE_STAGE=$(or $(STAGE),6_final) PCE_CLOCK_CORNER=slow PCE_FLOW_SDC=$(CURDIR)/constraints/pimento_pce.sdc PCE_BANK_INSERTION=$(call bank_insertion,slow)
+	$(TOP_RUN)/common/clock_report.tcl RUN_LOG_NAME_STEM=clock_fast PCE_STAGE=$(or $(STAGE),6_final) PCE_CLOCK_CORNER=fast PCE_FLOW_SDC=$(CURDIR)/constraints/pimento_pce.sdc PCE_BANK_INSERTION=$(call bank_insertion,fast)
 
 top-stats:
 	$(TOP_RUN)/common/stats.tcl RUN_LOG_NAME_STEM=stats PCE_STAGE=$(or $(STAGE),3_place)
