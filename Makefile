@@ -39,3 +39,30 @@ ci-top-early:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# hand-off views of both levels
+VIEWS = $(BUILD)/views
+.PHONY: views signoff
+views:
+	mkdir -p $(VIEWS)/pce_bank $(VIEWS)/pimento_pce
+	cp $(addprefix $(BANK_RESULTS)/6_final.,gds v spef sdc) $(VIEWS)/pce_bank/
+	cp $(BANK_ABSTRACT)/pce_bank.lef $(BANK_ABSTRACT)/pce_bank_*.lib $(VIEWS)/pce_bank/
+	cp constraints/pce_bank_func.sdc constraints/pce_bank_shift.sdc constraints/pce_bank_bist.sdc \
+		constraints/pce_bank_drivers.sdc constraints/pce_bank_ports.sdc $(VIEWS)/pce_bank/
+	cp $(addprefix $(TOP_RESULTS)/6_final.,gds v spef sdc) $(VIEWS)/pimento_pce/
+	cp constraints/pimento_pce_func.sdc constraints/pimento_pce_shift.sdc constraints/pimento_pce_bist.sdc \
+		constraints/pimento_pce_ports.sdc $(VIEWS)/pimento_pce/
+
+# Both levels from a clean build to GDS, the partition's views, sign-off of the partition and
+# then the top with their figures recorded, and the project's own checks. Every step runs, and
+# the target fails if any of them did.
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory -j1 bank-synth bank-floorplan bank-place bank-cts bank-route bank-final
+	$(MAKE) --no-print-directory -j1 bank-abstract bank-clocks bank-check
+	status=0; \
+	$(SIGNOFF) run signoff/pce_bank.toml -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory -j1 top-synth top-floorplan top-place top-place-repair top-cts top-route top-final top-clocks || status=1; \
+	$(SIGNOFF) run signoff/pimento_pce.toml -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing layout-figures netlist-checks views || status=1; \
+	exit $$status

@@ -26,10 +26,18 @@ proc arrival {pin} {
   return $value
 }
 
-# registers and latches of this level
+# registers and latches of this level, macros and partitions apart
+set blocks [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set blocks [[$inst getMaster] getName] 1
+  }
+}
 set sinks {}
 foreach pin [get_pins -of_objects [all_registers] -filter "direction==input && is_clock"] {
-  lappend sinks [arrival $pin]
+  if {![dict exists $blocks [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sinks [arrival $pin]
+  }
 }
 if {![llength $sinks]} {
   utl::error FLW 862 "clock report: no register clock pins"

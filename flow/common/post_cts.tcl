@@ -146,7 +146,11 @@ foreach entry $::pce_detached {
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing_helper
+# Each macro input wants 50 ps of hold, and the input ports are budgeted from the mean clock
+# arrival, so hold repair needs more buffers than the stock fifth of the instance count. The
+# kit's delay cells, barred with the other weak cells, hold more delay for their area.
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing_helper -max_buffer_percent 45
 detailed_placement
 check_placement -verbose
 global_connect

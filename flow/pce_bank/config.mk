@@ -58,7 +58,7 @@ export PCE_CTS_MACRO_LEAD = 30
 export PCE_CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 # levels balanced across the clock gates, whose branches the builder otherwise leaves up to 100 ps apart
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PCE_COMMON)/post_cts.tcl
 export PCE_FLOW_SDC = $(SDC_FILE)
