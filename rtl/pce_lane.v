@@ -6,6 +6,7 @@ module pce_lane #(
   input  wire         clk,
   input  wire         rst_n,
   input  wire         func_enable,
+  input  wire         enable_next,
   input  wire         clock_gate_test,
 
   input  wire         key_valid,
@@ -74,7 +75,9 @@ module pce_lane #(
   wire credit_next = func_enable & (pop | (initial_credits != 4'd0));
 
   // the initial credits start three cycles after the lane leaves reset, so
-  // that the first pulse is driven from edge 8 after rst_n rises
+  // that the first pulse is driven from edge 8 after rst_n rises. the pulse
+  // register takes the reset enable of the port, so the port is one gate
+  // after it.
   always @(posedge clk) begin
     if (!rst_n) begin
       startup <= 3'd0;
@@ -91,7 +94,7 @@ module pce_lane #(
       end else if (credit_next & !pop) begin
         initial_credits <= initial_credits - 4'd1;
       end
-      credit_pulse <= credit_next;
+      credit_pulse <= credit_next & enable_next;
       owed <= owed + {3'd0, credit_next} - {3'd0, push};
       if (drop & (dropped != 16'hFFFF)) begin
         dropped <= dropped + 16'd1;

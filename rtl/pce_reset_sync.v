@@ -1,6 +1,7 @@
 module pce_reset_sync (
   input  wire       clk,
   input  wire       rst_n,
+  output wire       next_rst_n,
   output wire       core_rst_n,
   output wire [3:0] lane_rst_n,
   output wire [3:0] bank_rst_n
@@ -25,6 +26,7 @@ module pce_reset_sync (
     bank_q <= {4{synced_rst_n}};
   end
 
+  assign next_rst_n = synced_rst_n;
   assign core_rst_n = core_q;
   assign lane_rst_n = lane_q;
   assign bank_rst_n = bank_q;

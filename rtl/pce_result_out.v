@@ -2,7 +2,8 @@ module pce_result_out (
   input  wire         clk,
   input  wire [3:0]   rst_n,
   input  wire         clock_gate_test,
-  input  wire         output_enable,
+  input  wire         func_enable,
+  input  wire         enable_next,
 
   input  wire [3:0]   issue,
   output wire [3:0]   space,
@@ -29,6 +30,7 @@ module pce_result_out (
       reg  [1:0]  read_pointer;
       reg  [2:0]  count;
       reg         out_valid;
+      reg         shown;
       reg  [47:0] out_data;
       wire [47:0] skid_entry [0:DEPTH-1];
       wire [47:0] incoming = push_data[48*i +: 48];
@@ -39,6 +41,7 @@ module pce_result_out (
       wire bypass = out_free & !buffered & push_valid[i];
       wire skid_push = push_valid[i] & !bypass;
       wire skid_pop = out_free & buffered;
+      wire valid_next = out_free ? (buffered | push_valid[i]) : out_valid;
 
       for (k = 0; k < DEPTH; k = k + 1) begin : g_skid
         localparam [1:0] INDEX = k;
@@ -75,9 +78,17 @@ module pce_result_out (
             read_pointer <= read_pointer + 2'd1;
           end
           count <= count + {2'd0, skid_push} - {2'd0, skid_pop};
-          if (out_free) begin
-            out_valid <= buffered | push_valid[i];
-          end
+          out_valid <= valid_next;
+        end
+      end
+
+      // the port's valid is registered with the reset enable that gates it,
+      // so each port bit is one gate after flops
+      always @(posedge clk) begin
+        if (!rst_n[i]) begin
+          shown <= 1'b0;
+        end else begin
+          shown <= valid_next & enable_next;
         end
       end
 
@@ -87,10 +98,12 @@ module pce_result_out (
         end
       end
 
-      // held low in reset and in the test modes, data zero while not valid
+      // held low in reset and in the test modes, data zero while not valid.
+      // the static test inputs gate the port directly, because in shift mode
+      // shown holds scan data.
       assign space[i] = (free != 3'd0);
-      assign res_valid[i] = out_valid & output_enable;
-      assign res_data[48*i +: 48] = out_data & {48{res_valid[i]}};
+      assign res_valid[i] = shown & func_enable;
+      assign res_data[48*i +: 48] = out_data & {48{shown}} & {48{func_enable}};
     end
   endgenerate
 

@@ -33,6 +33,7 @@ module pimento_pce (
   wire clock_gate_test = test_mode | test_scan_enable;
 
   // resets
+  wire       next_rst_n;
   wire       core_rst_n;
   wire [3:0] lane_rst_n;
   wire [3:0] bank_rst_n;
@@ -40,12 +41,11 @@ module pimento_pce (
   pce_reset_sync u_reset (
     .clk        (clk),
     .rst_n      (rst_n),
+    .next_rst_n (next_rst_n),
     .core_rst_n (core_rst_n),
     .lane_rst_n (lane_rst_n),
     .bank_rst_n (bank_rst_n)
   );
-
-  wire output_enable = func_enable & core_rst_n & (&lane_rst_n) & (&bank_rst_n);
 
   // bank ports
   wire [2047:0] bank_req_key;
@@ -236,6 +236,7 @@ module pimento_pce (
         .clk             (clk),
         .rst_n           (lane_rst_n[i]),
         .func_enable     (func_enable),
+        .enable_next     (next_rst_n),
         .clock_gate_test (clock_gate_test),
         .key_valid       (key_valid[i]),
         .key_data        (key_data[128*i +: 128]),
@@ -309,7 +310,7 @@ module pimento_pce (
       );
 
       assign push_data[48*i +: 48] = {push_kind, push_word};
-      assign key_credit[i] = lane_credit[i] & output_enable;
+      assign key_credit[i] = lane_credit[i] & func_enable;
 
       for (b = 0; b < 4; b = b + 1) begin : g_bank
         assign bank_req_valid[4*b + i] = lane_req_valid[4*i + b];
@@ -326,7 +327,8 @@ module pimento_pce (
     .clk             (clk),
     .rst_n           (lane_rst_n),
     .clock_gate_test (clock_gate_test),
-    .output_enable   (output_enable),
+    .func_enable     (func_enable),
+    .enable_next     (next_rst_n),
     .issue           (result_issue),
     .space           (result_space),
     .push_valid      (push_valid),
