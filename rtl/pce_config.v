@@ -7,6 +7,10 @@ module pce_config (
 
   input  wire [127:0]  packet,
   input  wire [4:0]    packet_slot,
+  input  wire [3:0]    next_opcode,
+  input  wire [2:0]    next_way,
+  input  wire [7:0]    next_address,
+  input  wire          packet_load,
   input  wire          capture,
   output wire          answer_local,
   output wire [1:0]    answer_kind,
@@ -33,61 +37,80 @@ module pce_config (
 
   localparam WAYS = `PCE_WAYS;
 
-  // decode of the packet in lane 0's lookup register
+  // the packet is decoded from lane 0's FIFO head and registered with it in
+  // lane 0's lookup register, so the answer path starts at flops
+  wire [3:0]  next_part = next_address[3:0];
+
+  wire next_bank_opcode = (next_opcode >= `PCE_OP_VALUE_LO) & (next_opcode <= `PCE_OP_DELETE);
+  wire next_position = (next_opcode == `PCE_OP_BUCKET_POS) | (next_opcode == `PCE_OP_BANK_POS);
+  wire next_read = (next_opcode == `PCE_OP_READ_REG);
+  wire next_way_ok = ({29'd0, next_way} < WAYS);
+  wire next_part_ok = (next_part <= 4'd8);
+  wire next_address_ok = (next_address <= 8'h08) | ((next_address >= 8'h10) & (next_address <= 8'h13));
+  wire next_to_bank = next_bank_opcode & next_way_ok & ((next_opcode != `PCE_OP_READ_RULE) | next_part_ok);
+  wire next_read_ok = next_read & next_address_ok;
+
+  reg        to_bank_q;
+  reg        position_q;
+  reg        read_ok_q;
+  reg        field_error_q;
+  reg        opcode_error_q;
+  reg [3:0]  select_dropped;
+  reg        select_bank;
+  reg [7:0]  select_bucket;
+  wire       decode_gated_clk;
+
+  pce_clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (packet_load),
+    .test_enable (clock_gate_test),
+    .clk_gated   (decode_gated_clk)
+  );
+
+  // register selects, one-hot and only for a valid read
+  always @(posedge decode_gated_clk) begin : decode
+    integer n;
+    to_bank_q <= next_to_bank;
+    position_q <= next_position;
+    read_ok_q <= next_read_ok;
+    field_error_q <= (next_bank_opcode | next_read) & !next_to_bank & !next_read_ok;
+    opcode_error_q <= !next_bank_opcode & !next_read & !next_position;
+    for (n = 0; n < 4; n = n + 1) begin
+      select_dropped[n] <= next_read_ok & (next_address == {6'b000100, n[1:0]});
+    end
+    select_bank <= next_read_ok & (next_address == 8'h08);
+    for (n = 0; n < 8; n = n + 1) begin
+      select_bucket[n] <= next_read_ok & (next_address == {5'd0, n[2:0]});
+    end
+  end
+
   wire [3:0]  opcode = packet[123:120];
   wire [1:0]  bank = packet[119:118];
-  wire [2:0]  way = packet[109:107];
   wire [55:0] payload = packet[69:14];
   wire [3:0]  part = payload[3:0];
-  wire [7:0]  address = payload[7:0];
+  wire        position_opcode = position_q;
 
-  wire bank_opcode = (opcode >= `PCE_OP_VALUE_LO) & (opcode <= `PCE_OP_DELETE);
-  wire position_opcode = (opcode == `PCE_OP_BUCKET_POS) | (opcode == `PCE_OP_BANK_POS);
-  wire read_opcode = (opcode == `PCE_OP_READ_REG);
-  wire way_ok = ({29'd0, way} < WAYS);
-  wire part_ok = (part <= 4'd8);
-  wire address_ok = (address <= 8'h08) | ((address >= 8'h10) & (address <= 8'h13));
-
-  assign to_bank = bank_opcode & way_ok & ((opcode != `PCE_OP_READ_RULE) | part_ok);
-  assign answer_local = !to_bank & !position_opcode;
+  assign to_bank = to_bank_q;
+  assign answer_local = !to_bank_q & !position_q;
 
   // register read
   wire [223:0] bucket_q;
   wire [13:0]  bank_q;
-  reg [31:0] register_value;
+  reg  [31:0]  register_value;
 
-  reg [15:0] dropped_value;
-  reg [55:0] bucket_value;
-
-  always @* begin
-    case (address[1:0])
-      2'd0: dropped_value = dropped_keys[15:0];
-      2'd1: dropped_value = dropped_keys[31:16];
-      2'd2: dropped_value = dropped_keys[47:32];
-      default: dropped_value = dropped_keys[63:48];
-    endcase
-    case (address[2:1])
-      2'd0: bucket_value = bucket_q[55:0];
-      2'd1: bucket_value = bucket_q[111:56];
-      2'd2: bucket_value = bucket_q[167:112];
-      default: bucket_value = bucket_q[223:168];
-    endcase
-    if (address[4]) begin
-      register_value = {16'd0, dropped_value};
-    end else if (address[3]) begin
-      register_value = {18'd0, bank_q};
-    end else if (address[0]) begin
-      register_value = {4'd0, bucket_value[55:28]};
-    end else begin
-      register_value = {4'd0, bucket_value[27:0]};
+  always @* begin : register_read
+    integer n;
+    register_value = {18'd0, bank_q & {14{select_bank}}};
+    for (n = 0; n < 4; n = n + 1) begin
+      register_value = register_value | {16'd0, dropped_keys[16*n +: 16] & {16{select_dropped[n]}}};
+    end
+    for (n = 0; n < 8; n = n + 1) begin
+      register_value = register_value | {4'd0, bucket_q[28*n +: 28] & {28{select_bucket[n]}}};
     end
   end
 
-  wire read_ok = read_opcode & address_ok;
-  wire field_error = (bank_opcode | read_opcode) & !to_bank & !read_ok;
-
-  assign answer_kind = read_ok ? `PCE_KIND_CONFIG : `PCE_KIND_ERROR;
-  assign answer_word = read_ok ? register_value : (field_error ? `PCE_ERROR_FIELD : `PCE_ERROR_OPCODE);
+  assign answer_kind = read_ok_q ? `PCE_KIND_CONFIG : `PCE_KIND_ERROR;
+  assign answer_word = register_value | (`PCE_ERROR_FIELD & {32{field_error_q}}) | (`PCE_ERROR_OPCODE & {32{opcode_error_q}});
 
   // one packet is outstanding at a time, so its opcode and part are held here
   reg        busy;
@@ -192,6 +215,7 @@ module pce_config (
   assign position_answer = apply;
   assign position_slot = held_slot;
   assign position_word = {28'd0, held_opcode};
+
   assign invalidate = apply;
 
   // answer word of a bank's configuration return, one part of its rule. the

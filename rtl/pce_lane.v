@@ -25,6 +25,10 @@ module pce_lane #(
   input  wire [31:0]  cache_word,
 
   output wire         config_capture,
+  output wire [3:0]   config_opcode,
+  output wire [2:0]   config_way,
+  output wire [7:0]   config_address,
+  output wire         config_load,
   input  wire         config_local,
   input  wire [1:0]   config_kind,
   input  wire [31:0]  config_word,
@@ -151,6 +155,7 @@ module pce_lane #(
 
   // lookup register (L1)
   reg          l1_valid;
+  reg          l1_config;
   reg  [127:0] l1_key_n;
   reg  [4:0]   l1_slot;
   reg          l2_valid;
@@ -159,7 +164,6 @@ module pce_lane #(
 
   wire [127:0] l1_key = ~l1_key_n;
 
-  wire l1_config = (l1_key[127:124] == `PCE_TYPE_CONFIG);
   wire l1_lookup = l1_valid & !l1_config;
   wire l2_free = !l2_valid | l2_issue;
   wire l1_advance = l1_valid & l2_free;
@@ -188,6 +192,7 @@ module pce_lane #(
 
   always @(posedge l1_gated_clk) begin
     l1_key_n <= ~fifo_head;
+    l1_config <= (fifo_head[127:124] == `PCE_TYPE_CONFIG);
     l1_slot <= rob_slot;
   end
 
@@ -206,6 +211,12 @@ module pce_lane #(
   assign lookup_valid = l1_lookup;
   assign lookup_commit = l1_advance & l1_lookup;
   assign config_capture = CONFIG_LANE & l1_advance & l1_config;
+
+  // the configuration unit decodes the FIFO head as it loads into L1
+  assign config_opcode = fifo_head[123:120];
+  assign config_way = fifo_head[109:107];
+  assign config_address = fifo_head[21:14];
+  assign config_load = CONFIG_LANE & l1_load;
 
   // bank select and answers at L1 to L2
   reg [1:0] lookup_bank;

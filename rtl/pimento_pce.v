@@ -96,6 +96,10 @@ module pimento_pce (
   wire [3:0]   cache_hit;
   wire [127:0] cache_word;
   wire [3:0]   config_capture;
+  wire [15:0]  config_opcode;
+  wire [11:0]  config_way;
+  wire [31:0]  config_address;
+  wire [3:0]   config_load;
   wire [3:0]   lane_quiet;
   wire [63:0]  dropped_keys;
   wire         config_local;
@@ -116,6 +120,10 @@ module pimento_pce (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .clock_gate_test (clock_gate_test),
+    .next_opcode     (config_opcode[3:0]),
+    .next_way        (config_way[2:0]),
+    .next_address    (config_address[7:0]),
+    .packet_load     (config_load[0]),
     .packet          (lookup_key[127:0]),
     .packet_slot     (lookup_slot[4:0]),
     .capture         (config_capture[0]),
@@ -251,6 +259,10 @@ module pimento_pce (
         .cache_hit       (cache_hit[i]),
         .cache_word      (cache_word[32*i +: 32]),
         .config_capture  (config_capture[i]),
+        .config_opcode   (config_opcode[4*i +: 4]),
+        .config_way      (config_way[3*i +: 3]),
+        .config_address  (config_address[8*i +: 8]),
+        .config_load     (config_load[i]),
         .config_local    (config_local),
         .config_kind     (config_kind),
         .config_word     (config_word),
