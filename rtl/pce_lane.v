@@ -382,17 +382,22 @@ module pce_lane #(
   assign req_index = request_index_q;
   assign req_slot = request_slot;
 
-  // requests sent and not yet returned
-  reg [5:0] outstanding;
+  // requests sent and not yet returned. the return count arrives from a
+  // register a cycle after its returns, so the counter is ahead by exactly
+  // that count, and quiet compares the two. the late miss only selects
+  // between two sums.
+  reg  [5:0] outstanding;
+  wire [5:0] remaining = outstanding - {3'd0, return_count};
+  wire [5:0] remaining_more = outstanding + 6'd1 - {3'd0, return_count};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= 6'd0;
     end else begin
-      outstanding <= outstanding + {5'd0, l2_load} - {3'd0, return_count};
+      outstanding <= l2_load ? remaining_more : remaining;
     end
   end
 
-  assign quiet = !l1_valid & (outstanding == 6'd0);
+  assign quiet = !l1_valid & (outstanding == {3'd0, return_count});
 
 endmodule

@@ -229,13 +229,21 @@ module pimento_pce (
       wire [1:0]  push_kind;
       wire [45:0] push_word;
       wire [3:0]  return_valid;
-      wire [2:0]  return_count;
+      reg  [2:0]  return_count;
 
       assign return_valid[0] = ret_valid[0] & (ret_lane[1:0] == LANE);
       assign return_valid[1] = ret_valid[1] & (ret_lane[3:2] == LANE);
       assign return_valid[2] = ret_valid[2] & (ret_lane[5:4] == LANE);
       assign return_valid[3] = ret_valid[3] & (ret_lane[7:6] == LANE);
-      assign return_count = {2'd0, return_valid[0]} + {2'd0, return_valid[1]} + {2'd0, return_valid[2]} + {2'd0, return_valid[3]};
+
+      // the lane's returns, counted into a register
+      always @(posedge clk) begin
+        if (!lane_rst_n[i]) begin
+          return_count <= 3'd0;
+        end else begin
+          return_count <= {2'd0, return_valid[0]} + {2'd0, return_valid[1]} + {2'd0, return_valid[2]} + {2'd0, return_valid[3]};
+        end
+      end
 
       // only lane 0 takes configuration packets
       pce_lane #(
