@@ -216,7 +216,21 @@ module pce_config (
   assign position_slot = held_slot;
   assign position_word = {28'd0, held_opcode};
 
-  assign invalidate = apply;
+  // the cache is cleared in the cycle after the positions change, which no
+  // lookup or return can see, because every lane is quiet in that cycle and
+  // starts its next lookup only after it. this keeps the wait for the lanes
+  // out of the cache's victim choice.
+  reg invalidate_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      invalidate_q <= 1'b0;
+    end else begin
+      invalidate_q <= apply;
+    end
+  end
+
+  assign invalidate = invalidate_q;
 
   // answer word of a bank's configuration return, one part of its rule. the
   // select runs on the inverted rule. at most one part of one return is

@@ -114,9 +114,9 @@ module pce_rule_cache (
           evict_before[a][b] = 1'b0;
         end else begin
           older_hit[a][b] = used_after[a][b] | (!used_after[b][a] & older[a][b]);
-          if (kept[a] != kept[b]) begin
-            evict_before[a][b] = kept[b];
-          end else if (!kept[a]) begin
+          if (valid[a] != valid[b]) begin
+            evict_before[a][b] = valid[b];
+          end else if (!valid[a]) begin
             evict_before[a][b] = (a < b);
           end else begin
             evict_before[a][b] = older[a][b];
@@ -146,16 +146,21 @@ module pce_rule_cache (
   assign flush = invalidate | (|is_config);
   assign kept = valid & {4{!flush}};
 
+  reg [3:0] refresh_held [0:3];
   reg [3:0] refresh [0:3];
   reg [3:0] insert;
   reg [3:0] candidate;
   reg [3:0] rank [0:3];
   reg [3:0] ordinal [0:3];
+  reg [3:0] cleared_ordinal [0:3];
   reg [3:0] take [0:3];
   reg [3:0] write;
   reg [3:0] moved;
   reg [1:0] source [0:3];
 
+  // the choice is made twice, for the valid entries kept and for a flush,
+  // which leaves every entry invalid and so fills them from entry 0 up. the
+  // late flush then only selects between the two.
   always @* begin : return_select
     integer a;
     integer b;
@@ -163,12 +168,13 @@ module pce_rule_cache (
     integer count;
     for (k = 0; k < 4; k = k + 1) begin
       for (a = 0; a < 4; a = a + 1) begin
-        refresh[k][a] = is_rule[k] & kept[a] & (entry_bank[2*a +: 2] == k[1:0]) & (entry_bucket[8*a +: 8] == return_bucket[8*k +: 8]) & (entry_way[3*a +: 3] == return_way[3*k +: 3]);
+        refresh_held[k][a] = is_rule[k] & valid[a] & (entry_bank[2*a +: 2] == k[1:0]) & (entry_bucket[8*a +: 8] == return_bucket[8*k +: 8]) & (entry_way[3*a +: 3] == return_way[3*k +: 3]);
+        refresh[k][a] = refresh_held[k][a] & !flush;
       end
-      insert[k] = is_rule[k] & !(|refresh[k]);
+      insert[k] = is_rule[k] & !(|refresh_held[k]);
     end
     for (a = 0; a < 4; a = a + 1) begin
-      candidate[a] = !(refresh[0][a] | refresh[1][a] | refresh[2][a] | refresh[3][a]);
+      candidate[a] = !(refresh_held[0][a] | refresh_held[1][a] | refresh_held[2][a] | refresh_held[3][a]);
     end
 
     // victim order and insert order, both one-hot
@@ -188,13 +194,24 @@ module pce_rule_cache (
         count = count + 1;
       end
     end
+    count = 0;
+    for (k = 0; k < 4; k = k + 1) begin
+      cleared_ordinal[k] = 4'd1 << count;
+      if (is_rule[k]) begin
+        count = count + 1;
+      end
+    end
 
     for (a = 0; a < 4; a = a + 1) begin
       write[a] = 1'b0;
       moved[a] = 1'b0;
       source[a] = 2'd0;
       for (k = 0; k < 4; k = k + 1) begin
-        take[a][k] = insert[k] & candidate[a] & (|(rank[a] & ordinal[k]));
+        if (flush) begin
+          take[a][k] = is_rule[k] & cleared_ordinal[k][a];
+        end else begin
+          take[a][k] = insert[k] & candidate[a] & (|(rank[a] & ordinal[k]));
+        end
         if (take[a][k] | refresh[k][a]) begin
           moved[a] = 1'b1;
           source[a] = k[1:0];
