@@ -382,22 +382,23 @@ module pce_lane #(
   assign req_index = request_index_q;
   assign req_slot = request_slot;
 
-  // requests sent and not yet returned. the return count arrives from a
-  // register a cycle after its returns, so the counter is ahead by exactly
-  // that count, and quiet compares the two. the late miss only selects
-  // between two sums.
-  reg  [5:0] outstanding;
-  wire [5:0] remaining = outstanding - {3'd0, return_count};
-  wire [5:0] remaining_more = outstanding + 6'd1 - {3'd0, return_count};
+  // requests sent and not yet returned. the misses are counted from a
+  // register a cycle late, as the returns are, so the counter holds the
+  // count of the cycle before and quiet adds the registered miss to it. the
+  // count then starts only at registers and leaves the lookup loop.
+  reg       l2_load_q;
+  reg [5:0] outstanding;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      l2_load_q <= 1'b0;
       outstanding <= 6'd0;
     end else begin
-      outstanding <= l2_load ? remaining_more : remaining;
+      l2_load_q <= l2_load;
+      outstanding <= outstanding + {5'd0, l2_load_q} - {3'd0, return_count};
     end
   end
 
-  assign quiet = !l1_valid & (outstanding == {3'd0, return_count});
+  assign quiet = !l1_valid & ((outstanding + {5'd0, l2_load_q}) == {3'd0, return_count});
 
 endmodule
