@@ -27,12 +27,13 @@ module pce_result_out (
     for (i = 0; i < 4; i = i + 1) begin : g_lane
       reg  [2:0]  free;
       reg  [1:0]  write_pointer;
-      reg  [1:0]  read_pointer;
+      reg  [3:0]  read_select;
       reg  [2:0]  count;
       reg         out_valid;
       reg         shown;
-      reg  [47:0] out_data;
-      wire [47:0] skid_entry [0:DEPTH-1];
+      reg  [47:0] out_data_n;
+      reg  [47:0] skid_word;
+      wire [47:0] skid_entry_n [0:DEPTH-1];
       wire [47:0] incoming = push_data[48*i +: 48];
 
       wire take = out_valid & res_ready[i];
@@ -46,7 +47,7 @@ module pce_result_out (
       for (k = 0; k < DEPTH; k = k + 1) begin : g_skid
         localparam [1:0] INDEX = k;
         wire        gated_clk;
-        reg  [47:0] entry;
+        reg  [47:0] entry_n;
 
         pce_clock_gate u_gate (
           .clk         (clk),
@@ -56,17 +57,17 @@ module pce_result_out (
         );
 
         always @(posedge gated_clk) begin
-          entry <= incoming;
+          entry_n <= ~incoming;
         end
 
-        assign skid_entry[k] = entry;
+        assign skid_entry_n[k] = entry_n;
       end
 
       always @(posedge clk) begin
         if (!rst_n[i]) begin
           free <= 3'd5;
           write_pointer <= 2'd0;
-          read_pointer <= 2'd0;
+          read_select <= 4'b0001;
           count <= 3'd0;
           out_valid <= 1'b0;
         end else begin
@@ -75,7 +76,7 @@ module pce_result_out (
             write_pointer <= write_pointer + 2'd1;
           end
           if (skid_pop) begin
-            read_pointer <= read_pointer + 2'd1;
+            read_select <= {read_select[2:0], read_select[3]};
           end
           count <= count + {2'd0, skid_push} - {2'd0, skid_pop};
           out_valid <= valid_next;
@@ -92,9 +93,20 @@ module pce_result_out (
         end
       end
 
+      // the skid entries and the output register hold the word inverted,
+      // because the flops have only an inverted output, and the read select
+      // is one-hot
+      always @* begin : skid_read
+        integer n;
+        skid_word = 48'd0;
+        for (n = 0; n < DEPTH; n = n + 1) begin
+          skid_word = skid_word | (~skid_entry_n[n] & {48{read_select[n]}});
+        end
+      end
+
       always @(posedge clk) begin
         if (out_free) begin
-          out_data <= buffered ? skid_entry[read_pointer] : incoming;
+          out_data_n <= ~(buffered ? skid_word : incoming);
         end
       end
 
@@ -103,7 +115,7 @@ module pce_result_out (
       // shown holds scan data.
       assign space[i] = (free != 3'd0);
       assign res_valid[i] = shown & func_enable;
-      assign res_data[48*i +: 48] = out_data & {48{shown}} & {48{func_enable}};
+      assign res_data[48*i +: 48] = ~out_data_n & {48{shown}} & {48{func_enable}};
     end
   endgenerate
 
