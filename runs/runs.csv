@@ -13,3 +13,4 @@ pimento_pce_place_4,pimento_pce,place,-206.1,-237507.1,-4.2,79209,,10055.3,61922
 pimento_pce_place_4,pimento_pce,place_repair,-59.9,-47257.4,0.3,,,10064.1,61945,f664403
 pimento_pce_place_5,pimento_pce,place,-303.2,-442123.8,-18.6,,,11092.6,67540,not kept
 pimento_pce_place_5,pimento_pce,place_repair,-86.3,-71568.3,0.0,,,11104.2,67614,not kept
+pimento_pce_synth_2,pimento_pce,synth,,,,,,8384.0,55050,36a5e7a
