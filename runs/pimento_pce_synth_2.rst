@@ -38,8 +38,10 @@ next, and no lookup starts before the cycle after that, so no lookup, hit or
 return sees the difference. The victim choice is made for the entries held
 and for a flush, which fills entries from 0 up, and the flush selects one at
 the end. A Yosys equivalence run (``equiv_make``, ``equiv_simple -seq 2``,
-``equiv_induct``) proved every output and register of the new cache equal to
-the old one.
+``equiv_induct``, with the victim choice's own signals renamed) proved all
+8,122 matched outputs, registers and signals of the new cache equal to the
+old one. The same run on a copy with the order of invalid entries reversed
+left 16 of them unproven.
 
 The request path keeps one register set per lane. With a register set per
 bank, ``pimento_pce_place_5`` met the 350 ps budget by 105.5 ps, but added
