@@ -6,6 +6,7 @@ module pce_lane #(
   input  wire         clk,
   input  wire         rst_n,
   input  wire         func_enable,
+  input  wire         enable_next,
   input  wire         clock_gate_test,
 
   input  wire         key_valid,
@@ -24,6 +25,10 @@ module pce_lane #(
   input  wire [31:0]  cache_word,
 
   output wire         config_capture,
+  output wire [3:0]   config_opcode,
+  output wire [2:0]   config_way,
+  output wire [7:0]   config_address,
+  output wire         config_load,
   input  wire         config_local,
   input  wire [1:0]   config_kind,
   input  wire [31:0]  config_word,
@@ -74,7 +79,9 @@ module pce_lane #(
   wire credit_next = func_enable & (pop | (initial_credits != 4'd0));
 
   // the initial credits start three cycles after the lane leaves reset, so
-  // that the first pulse is driven from edge 8 after rst_n rises
+  // that the first pulse is driven from edge 8 after rst_n rises. the pulse
+  // register takes the reset enable of the port, so the port is one gate
+  // after it.
   always @(posedge clk) begin
     if (!rst_n) begin
       startup <= 3'd0;
@@ -91,7 +98,7 @@ module pce_lane #(
       end else if (credit_next & !pop) begin
         initial_credits <= initial_credits - 4'd1;
       end
-      credit_pulse <= credit_next;
+      credit_pulse <= credit_next & enable_next;
       owed <= owed + {3'd0, credit_next} - {3'd0, push};
       if (drop & (dropped != 16'hFFFF)) begin
         dropped <= dropped + 16'd1;
@@ -148,6 +155,7 @@ module pce_lane #(
 
   // lookup register (L1)
   reg          l1_valid;
+  reg          l1_config;
   reg  [127:0] l1_key_n;
   reg  [4:0]   l1_slot;
   reg          l2_valid;
@@ -156,7 +164,6 @@ module pce_lane #(
 
   wire [127:0] l1_key = ~l1_key_n;
 
-  wire l1_config = (l1_key[127:124] == `PCE_TYPE_CONFIG);
   wire l1_lookup = l1_valid & !l1_config;
   wire l2_free = !l2_valid | l2_issue;
   wire l1_advance = l1_valid & l2_free;
@@ -185,6 +192,7 @@ module pce_lane #(
 
   always @(posedge l1_gated_clk) begin
     l1_key_n <= ~fifo_head;
+    l1_config <= (fifo_head[127:124] == `PCE_TYPE_CONFIG);
     l1_slot <= rob_slot;
   end
 
@@ -203,6 +211,12 @@ module pce_lane #(
   assign lookup_valid = l1_lookup;
   assign lookup_commit = l1_advance & l1_lookup;
   assign config_capture = CONFIG_LANE & l1_advance & l1_config;
+
+  // the configuration unit decodes the FIFO head as it loads into L1
+  assign config_opcode = fifo_head[123:120];
+  assign config_way = fifo_head[109:107];
+  assign config_address = fifo_head[21:14];
+  assign config_load = CONFIG_LANE & l1_load;
 
   // bank select and answers at L1 to L2
   reg [1:0] lookup_bank;
@@ -368,17 +382,23 @@ module pce_lane #(
   assign req_index = request_index_q;
   assign req_slot = request_slot;
 
-  // requests sent and not yet returned
+  // requests sent and not yet returned. the misses are counted from a
+  // register a cycle late, as the returns are, so the counter holds the
+  // count of the cycle before and quiet adds the registered miss to it. the
+  // count then starts only at registers and leaves the lookup loop.
+  reg       l2_load_q;
   reg [5:0] outstanding;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      l2_load_q <= 1'b0;
       outstanding <= 6'd0;
     end else begin
-      outstanding <= outstanding + {5'd0, l2_load} - {3'd0, return_count};
+      l2_load_q <= l2_load;
+      outstanding <= outstanding + {5'd0, l2_load_q} - {3'd0, return_count};
     end
   end
 
-  assign quiet = !l1_valid & (outstanding == 6'd0);
+  assign quiet = !l1_valid & ((outstanding + {5'd0, l2_load_q}) == {3'd0, return_count});
 
 endmodule

@@ -33,6 +33,7 @@ module pimento_pce (
   wire clock_gate_test = test_mode | test_scan_enable;
 
   // resets
+  wire       next_rst_n;
   wire       core_rst_n;
   wire [3:0] lane_rst_n;
   wire [3:0] bank_rst_n;
@@ -40,12 +41,11 @@ module pimento_pce (
   pce_reset_sync u_reset (
     .clk        (clk),
     .rst_n      (rst_n),
+    .next_rst_n (next_rst_n),
     .core_rst_n (core_rst_n),
     .lane_rst_n (lane_rst_n),
     .bank_rst_n (bank_rst_n)
   );
-
-  wire output_enable = func_enable & core_rst_n & (&lane_rst_n) & (&bank_rst_n);
 
   // bank ports
   wire [2047:0] bank_req_key;
@@ -96,6 +96,10 @@ module pimento_pce (
   wire [3:0]   cache_hit;
   wire [127:0] cache_word;
   wire [3:0]   config_capture;
+  wire [15:0]  config_opcode;
+  wire [11:0]  config_way;
+  wire [31:0]  config_address;
+  wire [3:0]   config_load;
   wire [3:0]   lane_quiet;
   wire [63:0]  dropped_keys;
   wire         config_local;
@@ -116,6 +120,10 @@ module pimento_pce (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .clock_gate_test (clock_gate_test),
+    .next_opcode     (config_opcode[3:0]),
+    .next_way        (config_way[2:0]),
+    .next_address    (config_address[7:0]),
+    .packet_load     (config_load[0]),
     .packet          (lookup_key[127:0]),
     .packet_slot     (lookup_slot[4:0]),
     .capture         (config_capture[0]),
@@ -221,13 +229,21 @@ module pimento_pce (
       wire [1:0]  push_kind;
       wire [45:0] push_word;
       wire [3:0]  return_valid;
-      wire [2:0]  return_count;
+      reg  [2:0]  return_count;
 
       assign return_valid[0] = ret_valid[0] & (ret_lane[1:0] == LANE);
       assign return_valid[1] = ret_valid[1] & (ret_lane[3:2] == LANE);
       assign return_valid[2] = ret_valid[2] & (ret_lane[5:4] == LANE);
       assign return_valid[3] = ret_valid[3] & (ret_lane[7:6] == LANE);
-      assign return_count = {2'd0, return_valid[0]} + {2'd0, return_valid[1]} + {2'd0, return_valid[2]} + {2'd0, return_valid[3]};
+
+      // the lane's returns, counted into a register
+      always @(posedge clk) begin
+        if (!lane_rst_n[i]) begin
+          return_count <= 3'd0;
+        end else begin
+          return_count <= {2'd0, return_valid[0]} + {2'd0, return_valid[1]} + {2'd0, return_valid[2]} + {2'd0, return_valid[3]};
+        end
+      end
 
       // only lane 0 takes configuration packets
       pce_lane #(
@@ -236,6 +252,7 @@ module pimento_pce (
         .clk             (clk),
         .rst_n           (lane_rst_n[i]),
         .func_enable     (func_enable),
+        .enable_next     (next_rst_n),
         .clock_gate_test (clock_gate_test),
         .key_valid       (key_valid[i]),
         .key_data        (key_data[128*i +: 128]),
@@ -250,6 +267,10 @@ module pimento_pce (
         .cache_hit       (cache_hit[i]),
         .cache_word      (cache_word[32*i +: 32]),
         .config_capture  (config_capture[i]),
+        .config_opcode   (config_opcode[4*i +: 4]),
+        .config_way      (config_way[3*i +: 3]),
+        .config_address  (config_address[8*i +: 8]),
+        .config_load     (config_load[i]),
         .config_local    (config_local),
         .config_kind     (config_kind),
         .config_word     (config_word),
@@ -309,7 +330,7 @@ module pimento_pce (
       );
 
       assign push_data[48*i +: 48] = {push_kind, push_word};
-      assign key_credit[i] = lane_credit[i] & output_enable;
+      assign key_credit[i] = lane_credit[i] & func_enable;
 
       for (b = 0; b < 4; b = b + 1) begin : g_bank
         assign bank_req_valid[4*b + i] = lane_req_valid[4*i + b];
@@ -326,7 +347,8 @@ module pimento_pce (
     .clk             (clk),
     .rst_n           (lane_rst_n),
     .clock_gate_test (clock_gate_test),
-    .output_enable   (output_enable),
+    .func_enable     (func_enable),
+    .enable_next     (next_rst_n),
     .issue           (result_issue),
     .space           (result_space),
     .push_valid      (push_valid),
