@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+"""Traces the scan chains of a netlist from test_scan_in to test_scan_out.
+
+A chain runs from SI to QN of each scan flop, through buffers, inverters and
+lockup latches, and at the top through the chains of each partition instance,
+whose own netlist is read with --block. The script fails on a chain that forks,
+ends anywhere but a scan output, or leaves a flop out."""
+
+import argparse
+import json
+import sys
+from collections import Counter
+
+import netlist
+
+SCAN_IN = "test_scan_in"
+SCAN_OUT = "test_scan_out"
+SCAN_ENABLE = "test_scan_enable"
+
+
+class ChainError(Exception):
+    pass
+
+
+def name_of(item):
+    instance, pin = item
+    return pin if instance == "port" else f"{instance.name}/{pin}"
+
+
+def through_buffers(graph, net):
+    """Scan sinks reachable from a net through buffers and inverters, with their inversion."""
+    sinks = []
+    stack = [(net, 0)]
+    seen = set()
+    while stack:
+        net, parity = stack.pop()
+        if net in seen:
+            raise ChainError(f"loop of buffers at {net}")
+        seen.add(net)
+        for load in graph.sinks(net):
+            instance, pin = load
+            if instance == "port":
+                if pin.startswith(SCAN_OUT + "["):
+                    sinks.append((load, parity))
+                continue
+            role = netlist.kind(instance.cell)
+            if role in ("buffer", "inverter"):
+                out = graph.net(instance, netlist.output_pin(graph.cells, instance))
+                if out is not None:
+                    stack.append((out, parity ^ (role == "inverter")))
+            elif role == "flop" and pin == "SI":
+                sinks.append((load, parity))
+            elif role == "latch" and pin == "D":
+                sinks.append((load, parity))
+            elif role == "block" and pin.startswith(SCAN_IN + "["):
+                sinks.append((load, parity))
+    return sinks
+
+
+def source_through_buffers(graph, net):
+    parity = 0
+    for _ in range(64):
+        driver = graph.driver(net)
+        if driver is None:
+            return None, parity
+        instance, pin = driver
+        if instance in ("port", "constant"):
+            return driver, parity
+        role = netlist.kind(instance.cell)
+        if role not in ("buffer", "inverter"):
+            return driver, parity
+        parity ^= role == "inverter"
+        net = graph.net(instance, "A")
+    raise ChainError(f"more than 64 buffers before {net}")
+
+
+def bit_index(pin):
+    return int(pin[pin.index("[") + 1:-1])
+
+
+def trace_level(module, cells, blocks):
+    graph = netlist.Graph(module, cells)
+    chains = []
+    chained = set()
+    errors = []
+
+    scan_flops = [i for i in module.instances.values() if netlist.kind(i.cell) == "flop" and "SI" in i.pins]
+    plain_flops = [i for i in module.instances.values() if netlist.kind(i.cell) == "flop" and "SI" not in cells[i.cell].directions]
+    if plain_flops:
+        errors.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0].name} ({plain_flops[0].cell})")
+
+    # every scan enable from the port through buffers alone
+    for flop in scan_flops:
+        source, parity = source_through_buffers(graph, graph.net(flop, "SE"))
+        if source != ("port", SCAN_ENABLE) or parity:
+            errors.append(f"{flop.name}: SE is not {SCAN_ENABLE} through buffers ({source and name_of(source)})")
+            break
+    for instance in module.instances.values():
+        if netlist.kind(instance.cell) == "block" and instance.cell in blocks:
+            for pin in (SCAN_ENABLE, "test_mode"):
+                source, parity = source_through_buffers(graph, graph.net(instance, pin))
+                if source != ("port", pin) or parity:
+                    errors.append(f"{instance.name}: {pin} is not the port {pin} through buffers")
+
+    scan_in = [b for b in module.port_bits("input") if b.startswith(SCAN_IN + "[")]
+    for port in scan_in:
+        chain = {"in": port, "out": None, "length": 0, "parity": 0, "lockups": 0, "inverters": 0, "segments": [], "flops": []}
+        net = graph.find(port)
+        segment = None
+        try:
+            while True:
+                sinks = through_buffers(graph, net)
+                if not sinks:
+                    last = chain["flops"][-1] if chain["flops"] else port
+                    raise ChainError(f"chain from {port} ends after {last} ({chain['length']} flops) without reaching {SCAN_OUT}")
+                if len(sinks) > 1:
+                    raise ChainError(f"chain from {port} forks after {chain['length']} flops into " + ", ".join(name_of(s[0]) for s in sinks[:4]))
+                (instance, pin), parity = sinks[0]
+                chain["parity"] ^= parity
+                chain["inverters"] += parity
+                if instance == "port":
+                    chain["out"] = pin
+                    break
+                role = netlist.kind(instance.cell)
+                if role == "flop":
+                    if instance.name in chained:
+                        raise ChainError(f"chain from {port} meets {instance.name} a second time")
+                    chained.add(instance.name)
+                    if segment is None:
+                        segment = {"level": module.name, "chain": None, "flops": 0, "first": instance.name, "last": None}
+                        chain["segments"].append(segment)
+                    segment["flops"] += 1
+                    segment["last"] = instance.name
+                    chain["flops"].append(instance.name)
+                    chain["length"] += 1
+                    chain["parity"] ^= 1
+                    net = graph.net(instance, "QN")
+                elif role == "latch":
+                    chain["lockups"] += 1
+                    chain["segments"].append({"level": "lockup", "name": instance.name})
+                    segment = None
+                    net = graph.net(instance, "Q")
+                else:
+                    inner = blocks[instance.cell]
+                    index = bit_index(pin)
+                    part = inner["chains"].get(index)
+                    if part is None:
+                        raise ChainError(f"{instance.name} has no chain from {pin}")
+                    out_pin = part["out"]
+                    chain["segments"].append({"level": instance.name, "chain": index, "flops": part["length"],
+                                              "first": part["flops"][0] if part["flops"] else None,
+                                              "last": part["flops"][-1] if part["flops"] else None})
+                    segment = None
+                    chain["length"] += part["length"]
+                    chain["parity"] ^= part["parity"]
+                    chain["lockups"] += part["lockups"]
+                    net = graph.net(instance, out_pin)
+                    if net is None:
+                        raise ChainError(f"{instance.name}/{out_pin} is not connected")
+                if net is None:
+                    raise ChainError(f"chain from {port} stops at an unconnected output of {instance.name}")
+        except ChainError as error:
+            errors.append(str(error))
+            chain["error"] = str(error)
+        chains.append(chain)
+
+    left = [f.name for f in scan_flops if f.name not in chained]
+    if left:
+        errors.append(f"{len(left)} scan flops on no chain, first {', '.join(left[:3])}")
+    return {"module": module.name, "chains": {bit_index(c["in"]): c for c in chains}, "errors": errors,
+            "scan_flops": len(scan_flops)}
+
+
+def unit(name):
+    """The unit of a flop: its name up to the second level of hierarchy."""
+    parts = name.split("/")
+    return "/".join(parts[:2]) if len(parts) > 2 else parts[0]
+
+
+def summary(result, blocks):
+    lines = []
+    for index, chain in sorted(result["chains"].items()):
+        parts = []
+        for segment in chain["segments"]:
+            if segment["level"] == "lockup":
+                parts.append("lockup")
+            elif segment["level"] == result["module"]:
+                parts.append(f"own {segment['flops']}")
+            else:
+                parts.append(f"{segment['level']} chain {segment['chain']} {segment['flops']}")
+        state = "broken: " + chain["error"] if "error" in chain else "inverting" if chain["parity"] else "not inverting"
+        lines.append(f"scan chain {index}: {chain['in']} to {chain['out']}, {chain['length']} flops, "
+                     f"{chain['lockups']} lockup latches, {state} ({', '.join(parts) or 'empty'})")
+    return lines
+
+
+def write_rst(path, result, netlists):
+    chains = result["chains"]
+    lengths = [c["length"] for c in chains.values()]
+    own = [sum(s["flops"] for s in c["segments"] if s["level"] == result["module"]) for c in chains.values()]
+    out = []
+    out.append("Scan map")
+    out.append("========")
+    out.append("")
+    out.append(f"This map is generated by ``scripts/scan_chains.py`` from the netlist of ``{result['module']}``,")
+    out.append("tracing each chain from SI to QN through every scan flop, buffer, inverter")
+    out.append("and lockup latch. It is rewritten with ``make scan-map`` and is not edited by")
+    out.append("hand. The netlists read were:")
+    out.append("")
+    for item in netlists:
+        out.append(f"- ``{item}``")
+    out.append("")
+    out.append("Chains")
+    out.append("------")
+    out.append("")
+    out.append("Each chain shifts while ``test_mode`` and ``test_scan_enable`` are high. The")
+    out.append("scan flops (``SDFH``) have only an inverted output, so the data that leaves a")
+    out.append("chain is the data that entered it, inverted once for every flop and inverter")
+    out.append("on the way. A lockup latch adds no cycle.")
+    out.append("")
+    spread = (max(lengths) - min(lengths)) / max(lengths) * 100 if lengths and max(lengths) else 0
+    rows = [("Chain", "Input", "Output", "Flops", "Own flops", "Lockups", "Output inverted")]
+    for (index, chain), own_count in zip(sorted(chains.items()), own):
+        rows.append((str(index), f"``{chain['in']}``", f"``{chain['out']}``", f"{chain['length']:,}",
+                     f"{own_count:,}", str(chain["lockups"]), "yes" if chain["parity"] else "no"))
+    out.extend(table(rows))
+    out.append("")
+    out.append(f"The longest chain is {spread:.1f}% longer than the shortest, against 10% allowed at")
+    out.append(f"each level. There are {result['scan_flops']:,} scan flops of the level's own, every one on a chain.")
+    out.append("")
+    out.append("Order")
+    out.append("-----")
+    out.append("")
+    out.append("Segments are listed in shift order, from the scan input.")
+    out.append("")
+    rows = [("Chain", "Segment", "Flops", "First flop", "Last flop")]
+    for index, chain in sorted(chains.items()):
+        for segment in chain["segments"]:
+            if segment["level"] == "lockup":
+                rows.append((str(index), "lockup latch", "", f"``{segment['name']}``", ""))
+            else:
+                label = "own" if segment["level"] == result["module"] else f"``{segment['level']}`` chain {segment['chain']}"
+                rows.append((str(index), label, f"{segment['flops']:,}", f"``{segment['first']}``", f"``{segment['last']}``"))
+    out.extend(table(rows))
+    out.append("")
+    out.append("Flops of the level's own on each chain, by unit:")
+    out.append("")
+    units = sorted({unit(f) for c in chains.values() for f in c["flops"]})
+    rows = [("Unit",) + tuple(f"Chain {i}" for i in sorted(chains))]
+    counts = {i: Counter(unit(f) for f in c["flops"]) for i, c in chains.items()}
+    for name in units:
+        rows.append((f"``{name}``",) + tuple(str(counts[i][name]) for i in sorted(chains)))
+    out.extend(table(rows))
+    with open(path, "w") as file:
+        file.write("\n".join(out) + "\n")
+
+
+def table(rows):
+    widths = [max(len(r[i]) for r in rows) for i in range(len(rows[0]))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(rows[0], widths)).rstrip(), rule]
+    for row in rows[1:]:
+        lines.append("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--cells", nargs="+", required=True, help="simulation models of cells and macros")
+    parser.add_argument("--block", action="append", default=[], help="NAME=NETLIST of a partition")
+    parser.add_argument("--json")
+    parser.add_argument("--plusargs", help="chain lengths and inversions for the shift bench")
+    parser.add_argument("--rst")
+    args = parser.parse_args()
+
+    try:
+        cells = netlist.read_cells(args.cells)
+        blocks = {}
+        for item in args.block:
+            name, path = item.split("=", 1)
+            module = netlist.read_modules(path, cells)[name]
+            cells[name] = module
+            result = trace_level(module, cells, {})
+            for line in summary(result, {}):
+                print(f"{name}: {line}")
+            for error in result["errors"]:
+                print(f"{name}: error: {error}")
+            if result["errors"]:
+                raise ChainError(f"{len(result['errors'])} errors in {name}")
+            blocks[name] = result
+        module = netlist.read_modules(args.netlist, cells)[args.top]
+        result = trace_level(module, cells, blocks)
+    except (netlist.NetlistError, ChainError) as error:
+        print(f"scan chains: FAIL: {error}")
+        return 1
+
+    for line in summary(result, blocks):
+        print(f"{args.top}: {line}")
+    for error in result["errors"]:
+        print(f"{args.top}: error: {error}")
+    if not result["chains"]:
+        result["errors"].append(f"no {SCAN_IN} port")
+
+    if args.json:
+        with open(args.json, "w") as file:
+            json.dump(result, file, indent=1)
+    if result["errors"]:
+        print(f"scan chains: FAIL, {len(result['errors'])} errors")
+        return 1
+    if args.plusargs:
+        with open(args.plusargs, "w") as file:
+            for index, chain in sorted(result["chains"].items()):
+                file.write(f"+length{index}={chain['length']} +invert{index}={chain['parity']} +out{index}={bit_index(chain['out'])}\n")
+    if args.rst:
+        write_rst(args.rst, result, [args.netlist] + [b.split("=", 1)[1] for b in args.block])
+    lengths = [c["length"] for _, c in sorted(result["chains"].items())]
+    print(f"scan chains: PASS, {len(lengths)} chains of {' '.join(map(str, lengths))} flops")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
