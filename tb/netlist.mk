@@ -13,7 +13,7 @@ NETLIST_VERILATOR = verilator --binary --timing -j $(NETLIST_THREADS) --timescal
 NETLIST_TRACE = $(PYTHON) scripts/scan_chains.py
 
 .PHONY: netlist-cells netlist-chains netlist-scan netlist-scan-bank netlist-scan-top
-.PHONY: netlist-checks scan-map
+.PHONY: netlist-checks scan-map netlist-bist netlist-bist-fault bist-map netlist-reset-x
 
 netlist-cells: $(NETLIST_CELLS)
 
@@ -66,3 +66,52 @@ netlist-scan: netlist-scan-bank netlist-scan-top
 scan-map: $(NETLIST_BUILD)/chains_top.txt
 	$(NETLIST_TRACE) $(TOP_NETLIST) --top pimento_pce --block pce_bank=$(BANK_NETLIST) --rst doc/scan_map.rst \
 		--cells $(NETLIST_MODELS)
+
+# BIST of the top with its banks, on macro models that can hold a read data bit stuck
+BIST_FAULT ?= u_bank2.g_way[1].u_way/u_mask/u_macro
+BIST_FAULT_BIT ?= 77
+NETLIST_MACRO_COPIES = $(patsubst rtl/macros/%.v,$(NETLIST_BUILD)/macros/%_model.v,$(NETLIST_MACROS))
+
+$(NETLIST_BUILD)/macros/%_model.v: rtl/macros/%.v
+	mkdir -p $(dir $@)
+	sed 's/^module $*\b/module $*_model/' $< > $@
+	grep -q '^module $*_model\b' $@
+
+$(NETLIST_BUILD)/bist_map.txt: $(TOP_NETLIST) $(BANK_NETLIST) $(NETLIST_CELLS) scripts/bist_map.py scripts/netlist.py
+	mkdir -p $(NETLIST_BUILD)
+	$(PYTHON) scripts/bist_map.py $(TOP_NETLIST) --top pimento_pce --block pce_bank=$(BANK_NETLIST) --map $@.new \
+		--cells $(NETLIST_MODELS) > $(NETLIST_BUILD)/bist_map.log 2>&1; \
+	  status=$$?; tail -n 1 $(NETLIST_BUILD)/bist_map.log; exit $$status
+	mv $@.new $@
+
+$(NETLIST_BUILD)/bist/Vbist_tb: tb/netlist/bist_tb.sv tb/netlist/macro_faults.sv $(NETLIST_MACRO_COPIES) $(TOP_NETLIST) $(BANK_NETLIST) $(NETLIST_CELLS)
+	mkdir -p $(dir $@)
+	$(NETLIST_VERILATOR) --top-module bist_tb --Mdir $(dir $@) -o Vbist_tb \
+		$(NETLIST_CELLS) tb/cells/ICGx1_ASAP7_75t_R.v $(NETLIST_MACRO_COPIES) tb/netlist/macro_faults.sv \
+		$(BANK_NETLIST) $(TOP_NETLIST) tb/netlist/bist_tb.sv > $(dir $@)verilator.log 2>&1 \
+		|| (tail -n 30 $(dir $@)verilator.log; exit 1)
+
+netlist-bist: $(NETLIST_BUILD)/bist/Vbist_tb $(NETLIST_BUILD)/bist_map.txt
+	$< +map=$(NETLIST_BUILD)/bist_map.txt > $(NETLIST_BUILD)/bist.log 2>&1; \
+	  grep -v '^- ' $(NETLIST_BUILD)/bist.log; grep -v '^- ' $(NETLIST_BUILD)/bist.log | tail -n 1 | grep -qx 'BIST PASS'
+
+# passes only when the planted fault is reported on its own macro's bit and on no other
+netlist-bist-fault: $(NETLIST_BUILD)/bist/Vbist_tb $(NETLIST_BUILD)/bist_map.txt
+	$< +map=$(NETLIST_BUILD)/bist_map.txt '+fault=$(BIST_FAULT)' +fault_bit=$(BIST_FAULT_BIT) \
+	  > $(NETLIST_BUILD)/bist_fault.log 2>&1; \
+	  grep -v '^- ' $(NETLIST_BUILD)/bist_fault.log; grep -v '^- ' $(NETLIST_BUILD)/bist_fault.log | tail -n 1 | grep -qx 'BIST PASS'
+
+# the BIST map in doc/, from the netlists
+bist-map: $(NETLIST_BUILD)/bist_map.txt
+	$(PYTHON) scripts/bist_map.py $(TOP_NETLIST) --top pimento_pce --block pce_bank=$(BANK_NETLIST) --rst doc/bist_map.rst \
+		--cells $(NETLIST_MODELS) | tail -n 1
+
+# four-state reset in Icarus, from power-up with every flop unknown
+$(NETLIST_BUILD)/reset_x/reset_x.vvp: tb/netlist/reset_x_tb.sv $(TOP_NETLIST) $(BANK_NETLIST) $(NETLIST_MODELS)
+	mkdir -p $(dir $@)
+	iverilog -g2012 -s reset_x_tb -o $@ $(NETLIST_MODELS) $(BANK_NETLIST) $(TOP_NETLIST) tb/netlist/reset_x_tb.sv \
+		> $(dir $@)iverilog.log 2>&1 || (tail -n 30 $(dir $@)iverilog.log; exit 1)
+
+netlist-reset-x: $(NETLIST_BUILD)/reset_x/reset_x.vvp
+	vvp -n $< > $(NETLIST_BUILD)/reset_x.log 2>&1; \
+	  grep '^reset\|^RESET' $(NETLIST_BUILD)/reset_x.log; tail -n 1 $(NETLIST_BUILD)/reset_x.log | grep -qx 'RESET X PASS'
