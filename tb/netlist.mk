@@ -3,17 +3,18 @@ NETLIST_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 BANK_NETLIST ?= $(abspath $(BUILD))/flow/pce_bank/results/asap7/pce_bank/base/6_final.v
 TOP_NETLIST ?= $(abspath $(BUILD))/flow/pimento_pce/results/asap7/pimento_pce/base/6_final.v
 NETLIST_THREADS ?= 3
+NETLIST_SOURCE ?= the netlists ``$(notdir $(BANK_NETLIST))`` of ``pce_bank`` and ``$(notdir $(TOP_NETLIST))`` of ``pimento_pce``
 PYTHON ?= python3
 
 NETLIST_CELLS := $(NETLIST_BUILD)/cells/asap7_cells.v
 NETLIST_MACROS := $(wildcard rtl/macros/*.v)
 NETLIST_MODELS = $(NETLIST_CELLS) tb/cells/ICGx1_ASAP7_75t_R.v $(NETLIST_MACROS)
-NETLIST_VERILATOR = verilator --binary --timing -j $(NETLIST_THREADS) --timescale 1ns/1ps \
+NETLIST_VERILATOR = verilator --binary --timing -j $(NETLIST_THREADS) --timescale 1ns/1ps -fno-dfg -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-LATCH -Wno-COMBDLY -Wno-MULTIDRIVEN
 NETLIST_TRACE = $(PYTHON) scripts/scan_chains.py
 
 .PHONY: netlist-cells netlist-chains netlist-scan netlist-scan-bank netlist-scan-top
-.PHONY: netlist-checks scan-map netlist-bist netlist-bist-fault bist-map netlist-reset-x
+.PHONY: netlist-checks scan-map netlist-bist netlist-bist-fault netlist-bist-sweep bist-map netlist-reset-x netlist-macro-paths
 
 netlist-cells: $(NETLIST_CELLS)
 
@@ -65,7 +66,7 @@ netlist-scan: netlist-scan-bank netlist-scan-top
 # the scan map in doc/, from the top's netlist
 scan-map: $(NETLIST_BUILD)/chains_top.txt
 	$(NETLIST_TRACE) $(TOP_NETLIST) --top pimento_pce --block pce_bank=$(BANK_NETLIST) --rst doc/scan_map.rst \
-		--cells $(NETLIST_MODELS)
+		--source '$(NETLIST_SOURCE)' --cells $(NETLIST_MODELS)
 
 # BIST of the top with its banks, on macro models that can hold a read data bit stuck
 BIST_FAULT ?= u_bank2.g_way[1].u_way/u_mask/u_macro
@@ -104,7 +105,7 @@ netlist-bist-fault: $(NETLIST_BUILD)/bist/Vbist_tb $(NETLIST_BUILD)/bist_map.txt
 # the BIST map in doc/, from the netlists
 bist-map: $(NETLIST_BUILD)/bist_map.txt
 	$(PYTHON) scripts/bist_map.py $(TOP_NETLIST) --top pimento_pce --block pce_bank=$(BANK_NETLIST) --rst doc/bist_map.rst \
-		--cells $(NETLIST_MODELS) | tail -n 1
+		--source '$(NETLIST_SOURCE)' --cells $(NETLIST_MODELS) | tail -n 1
 
 # four-state reset in Icarus, from power-up with every flop unknown
 $(NETLIST_BUILD)/reset_x/reset_x.vvp: tb/netlist/reset_x_tb.sv $(TOP_NETLIST) $(BANK_NETLIST) $(NETLIST_MODELS)
@@ -115,3 +116,32 @@ $(NETLIST_BUILD)/reset_x/reset_x.vvp: tb/netlist/reset_x_tb.sv $(TOP_NETLIST) $(
 netlist-reset-x: $(NETLIST_BUILD)/reset_x/reset_x.vvp
 	vvp -n $< > $(NETLIST_BUILD)/reset_x.log 2>&1; \
 	  grep '^reset\|^RESET' $(NETLIST_BUILD)/reset_x.log; tail -n 1 $(NETLIST_BUILD)/reset_x.log | grep -qx 'RESET X PASS'
+
+# cells between the macros and their flops, each level on its own
+netlist-macro-paths: $(NETLIST_CELLS)
+	$(PYTHON) scripts/macro_paths.py $(BANK_NETLIST) --top pce_bank --cells $(NETLIST_MODELS) \
+		> $(NETLIST_BUILD)/macro_paths_bank.log 2>&1; bank=$$?; \
+	$(PYTHON) scripts/macro_paths.py $(TOP_NETLIST) --top pimento_pce --block pce_bank=$(BANK_NETLIST) \
+		--cells $(NETLIST_MODELS) > $(NETLIST_BUILD)/macro_paths_top.log 2>&1; top=$$?; \
+	cat $(NETLIST_BUILD)/macro_paths_bank.log $(NETLIST_BUILD)/macro_paths_top.log; \
+	[ $$bank -eq 0 ] && [ $$top -eq 0 ]
+
+# every netlist check, one after the other so that each simulation has the threads
+netlist-checks:
+	@mkdir -p $(NETLIST_BUILD); status=0; \
+	for check in netlist-chains netlist-scan-bank netlist-scan-top netlist-reset-x netlist-bist netlist-bist-fault netlist-macro-paths; do \
+	  $(MAKE) --no-print-directory $$check > $(NETLIST_BUILD)/$$check.out 2>&1 && result=PASS || { result=FAIL; status=1; }; \
+	  echo "$$check: $$result"; \
+	done; \
+	exit $$status
+
+# a fault in every macro in turn, each reported on its own bit alone
+netlist-bist-sweep: $(NETLIST_BUILD)/bist/Vbist_tb $(NETLIST_BUILD)/bist_map.txt
+	@status=0; \
+	while read -r bit macro; do \
+	  $< +map=$(NETLIST_BUILD)/bist_map.txt "+fault=$$macro" +fault_bit=$$((bit % 32)) > $(NETLIST_BUILD)/bist_sweep.log 2>&1; \
+	  result=$$(grep -v '^- ' $(NETLIST_BUILD)/bist_sweep.log | tail -n 1); \
+	  echo "fault in $$macro, bit $$((bit % 32)) of its read data: $$result"; \
+	  [ "$$result" = "BIST PASS" ] || status=1; \
+	done < $(NETLIST_BUILD)/bist_map.txt; \
+	exit $$status

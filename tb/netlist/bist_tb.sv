@@ -153,7 +153,10 @@ module bist_tb;
     end
     $display("bist: %0d of %0d fail bits as expected, %0d macros with a planted fault", FAIL_BITS - bit_errors, FAIL_BITS, planted);
     errors += bit_errors + output_errors;
-    $display(errors == 0 ? "BIST PASS" : "BIST FAIL");
+    if (errors == 0)
+      $display("BIST PASS");
+    else
+      $display("BIST FAIL");
     $finish;
   end
 

@@ -102,7 +102,10 @@ module reset_x_tb;
     $display("reset: rst_n released at edge %0d, %0d key credits returned by edge %0d", RESET_CYCLES, credits, edges);
     if (quiet_errors != 0)
       failed++;
-    $display(failed == 0 ? "RESET X PASS" : "RESET X FAIL");
+    if (failed == 0)
+      $display("RESET X PASS");
+    else
+      $display("RESET X FAIL");
     $finish;
   endtask
 
