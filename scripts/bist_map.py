@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Maps each BIST fail bit of a netlist to the macro that it reports.
-
-A fail bit leaves a flop. The read registers in that flop's input cone are
-followed back to the macro whose read data they load, and exactly one macro
-must be found. At the top, a bit that comes from a partition's fail output is
-mapped through that partition's own netlist."""
+"""BIST fail bits of the netlists mapped to the macros that they report."""
 
 import argparse
 import sys

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Cells between the SRAM macros and their flops, one level of the design at a time.
-
-Every macro input may have at most one logic cell (the BIST select) between it
-and the flop, port or tie that launches it; buffers and delay cells added for
-hold and fanout are not counted. Every bit of read data must reach the D pin of
-a flop with no cell at all in between."""
+"""Cells between the SRAM macros and their flops, one level of the design at a time."""
 
 import argparse
 import sys
@@ -21,7 +16,8 @@ class Cone:
         self.memo = {}
         self.open = set()
 
-    # worst count of logic cells from a source to this net, with the cells of that path
+    # Worst count of logic cells from a source to this net, with the cells of that path.
+    # Buffers and delay cells are not counted, because repair adds them for hold at every macro pin.
     def depth(self, net):
         if net is None:
             raise netlist.NetlistError("an input is unconnected")

@@ -1,8 +1,3 @@
-# yosys -c scripts/netlist_cells.tcl -- PLATFORM_DIR OUTPUT
-# Simulation models of the ASAP7 cells, from the functions in their Liberty.
-# The clock gate has a state table, which read_liberty skips, so its model is
-# tb/cells/ICGx1_ASAP7_75t_R.v.
-
 lassign $argv platform output
 set libraries [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_*.lib*]]
 set libraries [lsearch -all -inline -not $libraries *FAKE*]
@@ -10,6 +5,7 @@ if {[llength $libraries] != 15} {
   error "netlist cells: expected 15 Liberty files under $platform/lib/NLDM, found [llength $libraries]"
 }
 
+# the clock gate has a state table, which read_liberty skips, so its model is tb/cells/ICGx1_ASAP7_75t_R.v
 foreach library $libraries {
   yosys read_liberty -ignore_miss_func $library
 }

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Traces the scan chains of a netlist from test_scan_in to test_scan_out.
-
-A chain runs from SI to QN of each scan flop, through buffers, inverters and
-lockup latches, and at the top through the chains of each partition instance,
-whose own netlist is read with --block. The script fails on a chain that forks,
-ends anywhere but a scan output, or leaves a flop out."""
+"""Scan chains of a netlist, traced from test_scan_in to test_scan_out."""
 
 import argparse
 import json

@@ -1,4 +1,5 @@
-NETLIST_BUILD := $(abspath $(BUILD))/netlist
+BUILD ?= build
+NETLIST_BUILD = $(abspath $(BUILD))/netlist
 NETLIST_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 BANK_NETLIST ?= $(abspath $(BUILD))/flow/pce_bank/results/asap7/pce_bank/base/6_final.v
 TOP_NETLIST ?= $(abspath $(BUILD))/flow/pimento_pce/results/asap7/pimento_pce/base/6_final.v
@@ -6,8 +7,8 @@ NETLIST_THREADS ?= 3
 NETLIST_SOURCE ?= the netlists ``$(notdir $(BANK_NETLIST))`` of ``pce_bank`` and ``$(notdir $(TOP_NETLIST))`` of ``pimento_pce``
 PYTHON ?= python3
 
-NETLIST_CELLS := $(NETLIST_BUILD)/cells/asap7_cells.v
-NETLIST_MACROS := $(wildcard rtl/macros/*.v)
+NETLIST_CELLS = $(NETLIST_BUILD)/cells/asap7_cells.v
+NETLIST_MACROS = $(wildcard rtl/macros/*.v)
 NETLIST_MODELS = $(NETLIST_CELLS) tb/cells/ICGx1_ASAP7_75t_R.v $(NETLIST_MACROS)
 NETLIST_VERILATOR = verilator --binary --timing -j $(NETLIST_THREADS) --timescale 1ns/1ps -fno-dfg -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-LATCH -Wno-COMBDLY -Wno-MULTIDRIVEN
@@ -115,7 +116,7 @@ $(NETLIST_BUILD)/reset_x/reset_x.vvp: tb/netlist/reset_x_tb.sv $(TOP_NETLIST) $(
 
 netlist-reset-x: $(NETLIST_BUILD)/reset_x/reset_x.vvp
 	vvp -n $< > $(NETLIST_BUILD)/reset_x.log 2>&1; \
-	  grep '^reset\|^RESET' $(NETLIST_BUILD)/reset_x.log; tail -n 1 $(NETLIST_BUILD)/reset_x.log | grep -qx 'RESET X PASS'
+	  grep '^reset\|^RESET' $(NETLIST_BUILD)/reset_x.log; grep '^RESET' $(NETLIST_BUILD)/reset_x.log | tail -n 1 | grep -qx 'RESET X PASS'
 
 # cells between the macros and their flops, each level on its own
 netlist-macro-paths: $(NETLIST_CELLS)

@@ -3,6 +3,8 @@ module bist_tb;
 
   localparam int FAIL_BITS = 52;
   localparam int LIMIT = 6000;
+  // +break=cycles tightens the limit to 100 cycles, to see the check fail
+  localparam int BROKEN_LIMIT = 100;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -42,6 +44,8 @@ module bist_tb;
   int output_errors = 0;
   string macro[FAIL_BITS];
   string fault;
+  string break_name;
+  int limit = LIMIT;
   bit expect_fail[FAIL_BITS];
 
   always @(posedge clk)
@@ -89,6 +93,8 @@ module bist_tb;
     int planted;
     int bit_errors;
     read_map();
+    if ($value$plusargs("break=%s", break_name) && break_name == "cycles")
+      limit = BROKEN_LIMIT;
     planted = 0;
     if ($value$plusargs("fault=%s", fault)) begin
       for (int i = 0; i < FAIL_BITS; i++) begin
@@ -129,8 +135,8 @@ module bist_tb;
       $display("bist: test_bist_done did not rise within 9000 cycles");
       errors++;
     end else begin
-      $display("bist: test_bist_done rose %0d cycles after test_bist_start, limit %0d", done_cycle - start_cycle, LIMIT);
-      if (done_cycle - start_cycle >= LIMIT)
+      $display("bist: test_bist_done rose %0d cycles after test_bist_start, limit %0d", done_cycle - start_cycle, limit);
+      if (done_cycle - start_cycle >= limit)
         errors++;
     end
 
@@ -151,7 +157,7 @@ module bist_tb;
       if (bist_fail[i] !== expect_fail[i])
         bit_errors++;
     end
-    $display("bist: %0d of %0d fail bits as expected, %0d macros with a planted fault", FAIL_BITS - bit_errors, FAIL_BITS, planted);
+    $display("bist: %0d of %0d fail bits as expected, planted faults %0d", FAIL_BITS - bit_errors, FAIL_BITS, planted);
     errors += bit_errors + output_errors;
     if (errors == 0)
       $display("BIST PASS");

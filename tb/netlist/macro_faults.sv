@@ -1,11 +1,8 @@
-// Simulation wrappers of the macros for the BIST bench. Each wraps the
-// project's own model, renamed with _model by the make rule, and can hold one
-// read data bit at 1: +fault=PATH names the macro by its path below the
-// design (u_bank2.g_way[1].u_way/u_value/u_macro) and +fault_bit=N the bit.
-
 package macro_fault;
 
-  function automatic logic [127:0] stuck_bits(string path);
+  // +fault=PATH names one macro by its path below the design (u_bank2.g_way[1].u_way/u_value/u_macro),
+  // and +fault_bit=N the read data bit that it holds at 1
+  function automatic logic [127:0] stuck_bits(string path, int width);
     string target;
     int position = 0;
     stuck_bits = '0;
@@ -13,12 +10,18 @@ package macro_fault;
       return stuck_bits;
     void'($value$plusargs("fault_bit=%d", position));
     if (path.len() > target.len() && path.substr(path.len() - target.len() - 1, path.len() - 1) == {".", target}) begin
+      if (position < 0 || position >= width) begin
+        $display("fault: bit %0d is outside the %0d bits of read data of %s, nothing planted", position, width, path);
+        return stuck_bits;
+      end
       stuck_bits[position] = 1'b1;
       $display("fault: read data bit %0d of %s held at 1", position, path);
     end
   endfunction
 
 endpackage
+
+// each wrapper holds the project's own model, renamed with _model by the make rule
 
 module fakeram_256x128 (
   output wire [127:0] rd_out,
@@ -41,7 +44,7 @@ module fakeram_256x128 (
     .ce_in   (ce_in)
   );
 
-  initial stuck_one = macro_fault::stuck_bits($sformatf("%m"));
+  initial stuck_one = macro_fault::stuck_bits($sformatf("%m"), 128);
 
   assign rd_out = model_out | stuck_one;
 
@@ -68,7 +71,7 @@ module fakeram7_256x32 (
     .ce_in   (ce_in)
   );
 
-  initial stuck_one = macro_fault::stuck_bits($sformatf("%m"));
+  initial stuck_one = macro_fault::stuck_bits($sformatf("%m"), 32);
 
   assign rd_out = model_out | stuck_one[31:0];
 
@@ -101,7 +104,7 @@ module fakeregfile_32x46 (
     .wmask_in  (wmask_in)
   );
 
-  initial stuck_one = macro_fault::stuck_bits($sformatf("%m"));
+  initial stuck_one = macro_fault::stuck_bits($sformatf("%m"), 46);
 
   assign rdata_out = model_out | stuck_one[45:0];
 

@@ -35,7 +35,7 @@ module reset_x_tb;
     .test_bist_fail   (bist_fail)
   );
 
-  always #0.5 clk = ~clk;
+  always #1 clk = ~clk;
 
   int edges = 0;
   int unknown[5];
