@@ -74,14 +74,15 @@ def bit_index(pin):
     return int(pin[pin.index("[") + 1:-1])
 
 
-def trace_level(module, cells, blocks):
+def trace_level(module, cells, blocks, asynchronous=()):
     graph = netlist.Graph(module, cells)
     chains = []
     chained = set()
     errors = []
 
-    scan_flops = [i for i in module.instances.values() if netlist.kind(i.cell) == "flop" and "SI" in i.pins]
-    plain_flops = [i for i in module.instances.values() if netlist.kind(i.cell) == "flop" and "SI" not in cells[i.cell].directions]
+    flops = [i for i in module.instances.values() if netlist.kind(i.cell) == "flop"]
+    scan_flops = [i for i in flops if "SI" in cells[i.cell].directions]
+    plain_flops = [i for i in flops if "SI" not in cells[i.cell].directions]
     if plain_flops:
         errors.append(f"{len(plain_flops)} flops without scan, first {plain_flops[0].name} ({plain_flops[0].cell})")
 
@@ -129,15 +130,18 @@ def trace_level(module, cells, blocks):
                     segment["last"] = instance.name
                     chain["flops"].append(instance.name)
                     chain["length"] += 1
-                    chain["parity"] ^= 1
-                    net = graph.net(instance, "QN")
+                    inverted = "QN" in cells[instance.cell].directions
+                    chain["parity"] ^= inverted
+                    net = graph.net(instance, "QN" if inverted else "Q")
                 elif role == "latch":
                     chain["lockups"] += 1
                     chain["segments"].append({"level": "lockup", "name": instance.name})
                     segment = None
                     net = graph.net(instance, "Q")
                 else:
-                    inner = blocks[instance.cell]
+                    inner = blocks.get(instance.cell)
+                    if inner is None:
+                        raise ChainError(f"chain from {port} enters {instance.name}, whose netlist was not given")
                     index = bit_index(pin)
                     part = inner["chains"].get(index)
                     if part is None:
@@ -155,6 +159,12 @@ def trace_level(module, cells, blocks):
                         raise ChainError(f"{instance.name}/{out_pin} is not connected")
                 if net is None:
                     raise ChainError(f"chain from {port} stops at an unconnected output of {instance.name}")
+            # a chain that ends on the first flop behind an asynchronous input upsets the crossing checks
+            last = chain["segments"][-1] if chain["segments"] else None
+            if last and last["level"] == module.name:
+                source, _ = source_through_buffers(graph, graph.net(module.instances[last["last"]], "D"))
+                if source and source[0] == "port" and source[1] in asynchronous:
+                    raise ChainError(f"chain from {port} ends on {last['last']}, the first flop behind {source[1]}")
         except ChainError as error:
             errors.append(str(error))
             chain["error"] = str(error)
@@ -164,6 +174,11 @@ def trace_level(module, cells, blocks):
     if left:
         errors.append(f"{len(left)} scan flops on no chain, first {', '.join(left[:3])}")
     partitions = [i.name for i in module.instances.values() if netlist.kind(i.cell) == "block"]
+    used = {(s["level"], s["chain"]) for c in chains for s in c["segments"] if s["level"] in partitions}
+    unused = [f"{name} chain {k}" for name in partitions for k in sorted(blocks.get(module.instances[name].cell, {}).get("chains", {}))
+              if (name, k) not in used]
+    if unused:
+        print(f"{module.name}: note: {len(unused)} partition chains are on no chain of this level, first {unused[0]}")
     return {"module": module.name, "chains": {bit_index(c["in"]): c for c in chains}, "errors": errors,
             "scan_flops": len(scan_flops), "partitions": partitions}
 
@@ -281,6 +296,7 @@ def main():
     parser.add_argument("--plusargs", help="chain lengths and inversions for the shift bench")
     parser.add_argument("--rst")
     parser.add_argument("--source", help="the netlists, as the map names them")
+    parser.add_argument("--asynchronous", nargs="*", default=[], help="inputs that no chain may end behind")
     args = parser.parse_args()
 
     try:
@@ -299,7 +315,7 @@ def main():
                 raise ChainError(f"{len(result['errors'])} errors in {name}")
             blocks[name] = result
         module = netlist.read_modules(args.netlist, cells)[args.top]
-        result = trace_level(module, cells, blocks)
+        result = trace_level(module, cells, blocks, args.asynchronous)
     except (netlist.NetlistError, ChainError) as error:
         print(f"scan chains: FAIL: {error}")
         return 1

@@ -33,7 +33,7 @@ $(NETLIST_BUILD)/chains_bank.txt: $(BANK_NETLIST) $(NETLIST_CELLS) scripts/scan_
 
 $(NETLIST_BUILD)/chains_top.txt: $(TOP_NETLIST) $(BANK_NETLIST) $(NETLIST_CELLS) scripts/scan_chains.py scripts/netlist.py
 	mkdir -p $(NETLIST_BUILD)
-	$(NETLIST_TRACE) $(TOP_NETLIST) --top pimento_pce --block pce_bank=$(BANK_NETLIST) \
+	$(NETLIST_TRACE) $(TOP_NETLIST) --top pimento_pce --block pce_bank=$(BANK_NETLIST) --asynchronous rst_n \
 		--json $(NETLIST_BUILD)/chains_top.json --plusargs $@.new \
 		--cells $(NETLIST_MODELS) > $(NETLIST_BUILD)/chains_top.log 2>&1; \
 	  status=$$?; cat $(NETLIST_BUILD)/chains_top.log; exit $$status
@@ -131,7 +131,7 @@ netlist-macro-paths: $(NETLIST_CELLS)
 netlist-checks:
 	@mkdir -p $(NETLIST_BUILD); status=0; \
 	for check in netlist-chains netlist-scan-bank netlist-scan-top netlist-reset-x netlist-bist netlist-bist-fault netlist-macro-paths; do \
-	  $(MAKE) --no-print-directory $$check > $(NETLIST_BUILD)/$$check.out 2>&1 && result=PASS || { result=FAIL; status=1; }; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(NETLIST_BUILD)/$$check.out 2>&1 && result=PASS || { result=FAIL; status=1; }; \
 	  echo "$$check: $$result"; \
 	done; \
 	exit $$status
