@@ -49,6 +49,12 @@ macro paths, ``pce_bank``      four word macros with 2 cells at ``wd_in``       
 macro paths, ``pimento_pce``   1 cell at most, read data straight into flops       pass
 =============================  ==================================================  ==========
 
+The chains through the banks were tried on a copy of the top's netlist in
+which each top chain was joined to chain *k* of ``u_bank0`` to ``u_bank3``,
+with a ``DLLx1`` lockup latch on chain 0. The tracer found chains of 8,103,
+8,107, 8,103 and 8,108 flops, and the shift simulation passed all four in
+16,280 cycles with ``key_credit`` and ``res_valid`` low throughout.
+
 Each check was also run once on a bad input and failed: a chain cut at one
 flop's SI (the tracer stops after 889 flops and finds 296 on no chain), one
 flop's SE tied low (the tracer, and the bank's shift simulation with 620
@@ -56,6 +62,25 @@ mismatches on chain 0), a chain list one flop too long (1,699 mismatches), a
 ``key_credit`` driven from a scan flop (low in 3,411 of 6,793 shift cycles),
 a BIST map with two bits swapped, and a buffer on one bit of read data.
 
-Not checked: capture cycles of scan, the chains through the banks and the
-lockup latches (none in these netlists), and the clock tree, which is not
-built in placed netlists.
+``make netlist-checks`` took 13 min 45 s on three threads, almost all of it
+in compiling the netlists:
+
+=================  ====================  ===========  =========
+Check              Tool                  Build        Run
+=================  ====================  ===========  =========
+chains             ``scan_chains.py``                 20 s
+shift, bank        Verilator             44 s         0.03 s
+shift, top         Verilator             4 min 30 s   0.45 s
+four-state reset   Icarus                2 min 5 s    43 s
+BIST               Verilator             4 min 35 s   2.4 s
+BIST with a fault                                     1.4 s
+macro paths        ``macro_paths.py``                 14 s
+=================  ====================  ===========  =========
+
+The sweep of a fault through every macro (``make netlist-bist-sweep``) took
+1 min 41 s, and the shift of the chains through the banks 8.4 s.
+
+Not checked: capture cycles of scan, the chains through the banks and lockup
+latches of a netlist that the flow stitched (none in these netlists), the
+clock tree, which placed netlists do not have, and any timing, because every
+simulation is zero-delay.
