@@ -39,7 +39,6 @@ module reset_x_tb;
 
   int edges = 0;
   int unknown[5];
-  int first_known[5];
   int last_unknown[5];
   int credits = 0;
   int quiet_errors = 0;
@@ -60,7 +59,6 @@ module reset_x_tb;
 
   initial begin
     for (int i = 0; i < 5; i++) begin
-      first_known[i] = -1;
       last_unknown[i] = -1;
     end
   end
@@ -71,8 +69,6 @@ module reset_x_tb;
         if (is_unknown(i)) begin
           unknown[i]++;
           last_unknown[i] = edges;
-        end else if (first_known[i] < 0) begin
-          first_known[i] = edges;
         end
       end
       if (!rst_n && (key_credit !== 4'd0 || res_valid !== 4'd0)) begin
