@@ -12,6 +12,7 @@ all: bank-place top-place
 include flow/pce_bank/rules.mk
 include flow/pimento_pce/rules.mk
 include flow/flat.mk
+include tb/netlist.mk
 
 # the test command: model tests, then the function checks of both levels beside the flow
 ci: model-test

@@ -15,3 +15,5 @@ a 48-bit result per key in key order. It is built on ASAP7 as the top level
    protocol_models
    design_review
    integration
+   scan_map
+   bist_map
