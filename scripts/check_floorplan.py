@@ -249,15 +249,25 @@ def follow(net, seen):
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        if iterm.getMTerm().getName() == "SI":
+        pin = iterm.getMTerm().getName()
+        master = inst.getMaster()
+        if pin == "SI":
             flops.append(inst)
-        elif inst.getMaster().getName().startswith(("BUF", "HB")) and inst.getName() not in seen:
-            seen.add(inst.getName())
-            for out in inst.getITerms():
-                if out.isOutputSignal() and out.getNet() is not None:
-                    more, outs = follow(out.getNet(), seen)
-                    flops += more
-                    ports += outs
+            continue
+        if inst.getName() in seen:
+            continue
+        # buffers and lockup latches pass the chain on, and so does a partition's own chain
+        outputs = []
+        if master.getName().startswith(("BUF", "HB")) or (master.getName().startswith("DLL") and pin == "D"):
+            outputs = [out for out in inst.getITerms() if out.isOutputSignal()]
+        elif master.isBlock() and pin.startswith("test_scan_in["):
+            outputs = [inst.findITerm(pin.replace("test_scan_in", "test_scan_out"))]
+        seen.add(inst.getName())
+        for out in outputs:
+            if out is not None and out.getNet() is not None:
+                more, outs = follow(out.getNet(), seen)
+                flops += more
+                ports += outs
     return flops, ports
 
 

@@ -8,6 +8,7 @@ set lockup_master [$db findMaster $::env(PCE_SCAN_LOCKUP)]
 if {$lockup_master == "NULL"} {
   utl::error FLW 840 "scan stitch: no lockup cell $::env(PCE_SCAN_LOCKUP)"
 }
+set out_buffer_master [$db findMaster [expr {[info exists ::env(PCE_SCAN_OUT_BUFFER)] ? $::env(PCE_SCAN_OUT_BUFFER) : "BUFx2_ASAP7_75t_L"}]]
 set column [expr {16 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 # scan flops by clock branch
@@ -122,7 +123,7 @@ proc output_net {block inst pin} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net == "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_scan"]
+    set net [odb::dbNet_create $block "[$inst getName]_[string map {[ _ ] {}} $pin]_scan"]
     $iterm connect $net
   }
   return $net
@@ -163,9 +164,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$buffer != "NULL"} {
     reconnect [$buffer findITerm A] $net
   } else {
+    # a port meets a buffer, never the last flop itself
     set term [$block findBTerm "$out_port\[$chain\]"]
     $term disconnect
-    $term connect $net
+    set buffer [odb::dbInst_create $block $out_buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block "${out_port}_${chain}_port"]
+    [$buffer findITerm Y] connect $port_net
+    $term connect $port_net
+    set box [$term getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
   }
   drop_if_dead $old
   lappend lengths [llength $segment]

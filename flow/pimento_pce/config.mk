@@ -62,6 +62,7 @@ export POST_GLOBAL_PLACE_TCL = $(PCE_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PCE_COMMON)/post_detail_place.tcl
 export PCE_SCAN_CHAINS = 4
 export PCE_SCAN_LOCKUP = DLLx1_ASAP7_75t_L
+export PCE_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export PCE_SCAN_BANKS = u_bank0 u_bank1 u_bank2 u_bank3
 
 # clock tree and repair
