@@ -43,7 +43,12 @@ clean:
 
 # hand-off views of both levels
 VIEWS = $(BUILD)/views
-.PHONY: views signoff
+.PHONY: views signoff ir-levels
+
+# static drop across both levels, from the two sign-off runs
+ir-levels:
+	$(PYTHON) scripts/ir_levels.py --top $(BUILD)/signoff/pimento_pce --bank $(BUILD)/signoff/pce_bank
+
 views:
 	mkdir -p $(VIEWS)/pce_bank $(VIEWS)/pimento_pce
 	cp $(addprefix $(BANK_RESULTS)/6_final.,gds v spef sdc) $(VIEWS)/pce_bank/
@@ -65,5 +70,5 @@ signoff:
 	$(SIGNOFF) run signoff/pce_bank.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory -j1 top-synth top-floorplan top-place top-place-repair top-cts top-route top-final top-clocks || status=1; \
 	$(SIGNOFF) run signoff/pimento_pce.toml -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory -k flat-timing layout-figures netlist-checks views || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing layout-figures ir-levels netlist-checks views || status=1; \
 	exit $$status

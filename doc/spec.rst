@@ -698,7 +698,10 @@ flops by the bank's insertion delay, so the registers on both sides of the
 boundary see the same arrival. The insertion delay is taken from the routed
 bank's own timing views. Each macro's clock pin sits on the same branch as the
 way or reorder registers that launch and capture it, because an SRAM clocked
-apart from its registers upsets the 50 ps hold at its inputs.
+apart from its registers upsets the 50 ps hold at its inputs. The tree is
+built for the registers alone, and each macro clock pin then gets a buffer of
+its own, fed from the ungated tree where its arrival is about 30 ps ahead of
+the mean arrival at the registers that launch into the macro.
 
 Memory BIST
 -----------
@@ -740,12 +743,16 @@ top's own segments about 3,000, so each chain at the top's ports is about
 8,000 flops, and one load takes about 80 us at 100 MHz.
 
 ASAP7 has no working scan insertion in this flow. The project's own scripts
-swap every flop for a scan flop after synthesis and stitch the chains by
-location. No flop of the design has an asynchronous set or reset, and
-ASAP7's scan flops have none, so every flop can be swapped. A lockup latch, transparent while ``clk`` is low, sits in the top wherever a
-chain leaves one clock branch for another: from the top's segment into
-``u_bank0`` and between consecutive banks, 16 in all. No chain ends on the
-first stage of the reset synchronizer.
+swap every flop for a scan flop after synthesis and stitch the chains after
+global placement. No flop of the design has an asynchronous set or reset, and
+ASAP7's scan flops have none, so every flop can be swapped. The stitch takes
+the flops of one clock branch (the free clock or one clock gate) after
+another, north to south, and cuts the sequence into four chains of equal
+length. A lockup latch, transparent while ``clk`` is low, sits wherever a
+chain leaves one clock branch for another, at both levels, and at the top
+also from the top's segment into ``u_bank0`` and between consecutive banks.
+Each chain of the top ends on ``u_bank3``, so no chain ends on the first
+stage of the reset synchronizer.
 
 Size
 ----

@@ -54,3 +54,37 @@ plus repair, global route 9 min, detailed route 51 min, final report 3.6 min.
 The small setup, hold and slew misses after routing are left for sign-off to
 judge; no ECO stage was run. The picture (``runs/pce_bank_route.png``) is drawn
 from ``6_final.odb`` by ``flow/common/layout_image.py``.
+
+Sign-off
+--------
+
+``signoff run signoff/pce_bank.toml`` on the routed partition (26 min at six
+jobs) passed 24 checks, among them slack at every mode and corner (worst setup
++1.19 ps, worst hold +5.57 ps), drc, lvs, routing, equivalence with the
+synthesized netlist and the RTL, gate-level simulation, crossings, structure
+with the 28 lockup latches listed, coverage and mutants. It failed four::
+
+    FAIL  electrical   slew/func/SS: 10 pins over; worst _8374_/B2 0.356 ns (at most 0.32)
+                       port_buffers: 3 ports meet logic with no buffer or pad between: test_scan_out[0], test_scan_out[1], test_scan_out[3]
+    FAIL  ir           drop/VDD: 0.78157 % (at most 0.5), 5.47 mV at clkbuf_4_15_0_clk_regs (145.746, 58.59)
+                       drop/VSS: 0.85914 % (at most 0.5), 6.01 mV at wire3860 (90.72, 16.2)
+    FAIL  clocks       port_skew/func/SS/clk: 0.065333 ns (at most 0.05); 93 of 3175 port registers over
+                       slew/func/TT: 86.815 ps (at most 60); 14 of 4770 pins over
+    ERROR record       runs/signoff.csv has no row for pce_bank
+
+The scan-out ports of three chains were joined straight to their last flops,
+because only one of the four had an output buffer to reuse; the stitch now
+adds one. The slew misses and the port skew need a repair round after
+routing, and the drop needs a denser grid or more straps in the middle of the
+bank. All stand in ``signoff/pending``. The extracted clock report of the
+routed partition gives a mean insertion of 358.0 ps and a skew of 112.9 ps
+among its registers at the slow corner (223.0 and 97.5 ps at the fast one),
+more than the placement estimate at the tree stage.
+
+The netlist checks on ``6_final.v``: the scan shift passes (4 chains,
+2,436 cycles, no mismatch, 28 lockup latches traced), and the macro path
+check fails on all four word macros (two cells at ``wd_in``, as on the placed
+netlist) and on two value macros, whose read data now reaches a hold buffer
+before its read register (``rd_out[126]`` through ``hold6501`` in
+``g_way[2]``). Those hold buffers come from clocking the macros 30 ps ahead of
+their launching registers, which the read data then has to make up.

@@ -14,3 +14,7 @@ pimento_pce_place_4,pimento_pce,place_repair,-59.9,-47257.4,0.3,,,10064.1,61945,
 pimento_pce_place_5,pimento_pce,place,-303.2,-442123.8,-18.6,,,11092.6,67540,not kept
 pimento_pce_place_5,pimento_pce,place_repair,-86.3,-71568.3,0.0,,,11104.2,67614,not kept
 pimento_pce_synth_2,pimento_pce,synth,,,,,,8384.0,55050,36a5e7a
+pce_bank_route_1,pce_bank,cts,0.1,0,10.0,,,,,012911d
+pce_bank_route_1,pce_bank,global_route,6.0,0,10.0,0,,,,012911d
+pce_bank_route_1,pce_bank,final,-4.05,-4.05,-1.44,0,0,3235.6,17613,012911d
+pce_bank_route_1,pce_bank,signoff,1.19,0,5.57,0,0,3235.6,17613,012911d

@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk CLK}} {
+    if {![string match -nocase *clk [[$iterm getMTerm] getName]]} {
       continue
     }
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]

@@ -150,7 +150,8 @@ estimate_parasitics -placement
 # arrival, so hold repair needs more buffers than the stock fifth of the instance count. The
 # kit's delay cells, barred with the other weak cells, hold more delay for their area.
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing_helper -max_buffer_percent 45
+set repair_args [expr {[info exists ::env(PCE_CTS_REPAIR_ARGS)] ? $::env(PCE_CTS_REPAIR_ARGS) : ""}]
+repair_timing_helper {*}$repair_args -max_buffer_percent 45
 detailed_placement
 check_placement -verbose
 global_connect

@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net != "NULL" && [[$iterm getMTerm] getName] in {clk CLK}} {
+    if {$net != "NULL" && [string match -nocase *clk [[$iterm getMTerm] getName]]} {
       lappend ::pce_detached [list $inst [[$iterm getMTerm] getName] $net]
       $iterm disconnect
     }

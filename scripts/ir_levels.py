@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import sys
+
+
+def voltages(path):
+    rows = []
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        for row in reader:
+            try:
+                rows.append((row["Instance"], row["Terminal"], float(row["Voltage"])))
+            except (KeyError, TypeError, ValueError):
+                raise SystemExit(f"ir_levels: {path}: unreadable row {row}")
+    if not rows:
+        raise SystemExit(f"ir_levels: {path}: no rows")
+    return rows
+
+
+def drop(value, supply, ground):
+    return supply - value if not ground else value
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True, help="folder of the top's sign-off run")
+    parser.add_argument("--bank", required=True, help="folder of the partition's sign-off run")
+    parser.add_argument("--instances", nargs="+", default=["u_bank0", "u_bank1", "u_bank2", "u_bank3"])
+    parser.add_argument("--supply", type=float, default=0.7)
+    parser.add_argument("--limit-pct", type=float, default=2.0)
+    args = parser.parse_args()
+
+    failed = False
+    for net, ground in (("VDD", False), ("VSS", True)):
+        bank = voltages(f"{args.bank}/ir/{net}.voltage.csv")
+        bank_worst = max(drop(v, args.supply, ground) for _, _, v in bank)
+        top = voltages(f"{args.top}/ir/{net}.voltage.csv")
+        for name in args.instances:
+            pins = [v for instance, _, v in top if instance == name]
+            if not pins:
+                print(f"ir_levels: {net}: no supply pin of {name} in the top's drop results")
+                failed = True
+                continue
+            at_pins = max(drop(v, args.supply, ground) for v in pins)
+            total = at_pins + bank_worst
+            verdict = "PASS" if total <= args.limit_pct / 100 * args.supply else "FAIL"
+            failed |= verdict == "FAIL"
+            print(f"ir_levels: {net} {name}: {1000 * at_pins:.2f} mV at its pins + {1000 * bank_worst:.2f} mV inside "
+                  f"= {100 * total / args.supply:.3f}% of {args.supply} V, limit {args.limit_pct}%: {verdict}")
+    print(f"ir_levels: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
