@@ -15,10 +15,10 @@ module pce_result_out (
   output wire [191:0] res_data
 );
 
-  // each lane holds five results, the output register and four behind it.
-  // five cover the SRAM path of the reorder buffer, from its issue to the
-  // free count seeing the result taken.
-  localparam DEPTH = 4;
+  // each lane holds five results: the two output registers and three skid
+  // entries behind them. five cover the SRAM path of the reorder buffer, from
+  // its issue to the free count seeing the result taken.
+  localparam DEPTH = 3;
 
   genvar i;
   genvar k;
@@ -26,32 +26,52 @@ module pce_result_out (
   generate
     for (i = 0; i < 4; i = i + 1) begin : g_lane
       reg  [2:0]  free;
-      reg  [1:0]  write_pointer;
-      reg  [3:0]  read_select;
-      reg  [2:0]  count;
-      reg         out_valid;
+      reg         taken;
+      reg  [DEPTH-1:0] write_select;
+      reg  [DEPTH-1:0] read_select;
+      reg  [1:0]  count;
+      reg         select;
       reg         shown;
-      reg  [47:0] out_data_n;
+      reg         next_full;
       reg  [47:0] skid_word;
       wire [47:0] skid_entry_n [0:DEPTH-1];
       wire [47:0] incoming = push_data[48*i +: 48];
 
-      wire take = out_valid & res_ready[i];
-      wire out_free = !out_valid | res_ready[i];
-      wire buffered = (count != 3'd0);
-      wire bypass = out_free & !buffered & push_valid[i];
+      // select names the output register shown while shown is high, and
+      // next_full says that the other one holds the next result. a result that
+      // finds nothing shown loads both registers, so select is free until then.
+      // the loads use registers only, so a taken register is refilled one
+      // cycle later, while the other one is shown.
+      wire buffered = (count != 2'd0);
+      wire available = buffered | push_valid[i];
+      wire load = available & !(shown & next_full);
+      wire load_a = available & (!shown | (!next_full & select));
+      wire load_b = available & (!shown | (!next_full & !select));
+      wire bypass = load & !buffered;
       wire skid_push = push_valid[i] & !bypass;
-      wire skid_pop = out_free & buffered;
-      wire valid_next = out_free ? (buffered | push_valid[i]) : out_valid;
+      wire skid_pop = load & buffered;
+      wire [47:0] next_word = buffered ? skid_word : incoming;
+
+      // res_ready meets each of these registers through one gate. select has
+      // no reset, because it follows res_ready while nothing is shown.
+      wire shown_hold = rst_n[i] & enable_next & (shown | available);
+      wire shown_drop = shown & !next_full & !available;
+      wire next_hold = rst_n[i] & shown & (next_full | available);
+
+      always @(posedge clk) begin
+        select <= res_ready[i] ^ (select & shown);
+        shown <= !(res_ready[i] & shown_drop) & shown_hold;
+        next_full <= !res_ready[i] & next_hold;
+        taken <= res_ready[i] & shown;
+      end
 
       for (k = 0; k < DEPTH; k = k + 1) begin : g_skid
-        localparam [1:0] INDEX = k;
         wire        gated_clk;
         reg  [47:0] entry_n;
 
         pce_clock_gate u_gate (
           .clk         (clk),
-          .enable      (skid_push & (write_pointer == INDEX)),
+          .enable      (skid_push & write_select[k]),
           .test_enable (clock_gate_test),
           .clk_gated   (gated_clk)
         );
@@ -63,37 +83,56 @@ module pce_result_out (
         assign skid_entry_n[k] = entry_n;
       end
 
+      // output registers
+      wire        gated_clk_a;
+      wire        gated_clk_b;
+      reg  [47:0] word_a_n;
+      reg  [47:0] word_b_n;
+
+      pce_clock_gate u_gate_a (
+        .clk         (clk),
+        .enable      (load_a),
+        .test_enable (clock_gate_test),
+        .clk_gated   (gated_clk_a)
+      );
+
+      pce_clock_gate u_gate_b (
+        .clk         (clk),
+        .enable      (load_b),
+        .test_enable (clock_gate_test),
+        .clk_gated   (gated_clk_b)
+      );
+
+      always @(posedge gated_clk_a) begin
+        word_a_n <= ~next_word;
+      end
+
+      always @(posedge gated_clk_b) begin
+        word_b_n <= ~next_word;
+      end
+
+      // credits and skid pointers. a take is counted from its register one
+      // cycle later, and space adds it back in that cycle, so the credit loop
+      // stays five cycles long.
       always @(posedge clk) begin
         if (!rst_n[i]) begin
           free <= 3'd5;
-          write_pointer <= 2'd0;
-          read_select <= 4'b0001;
-          count <= 3'd0;
-          out_valid <= 1'b0;
+          write_select <= 3'b001;
+          read_select <= 3'b001;
+          count <= 2'd0;
         end else begin
-          free <= free - {2'd0, issue[i]} + {2'd0, take};
+          free <= free - {2'd0, issue[i]} + {2'd0, taken};
           if (skid_push) begin
-            write_pointer <= write_pointer + 2'd1;
+            write_select <= {write_select[1:0], write_select[2]};
           end
           if (skid_pop) begin
-            read_select <= {read_select[2:0], read_select[3]};
+            read_select <= {read_select[1:0], read_select[2]};
           end
-          count <= count + {2'd0, skid_push} - {2'd0, skid_pop};
-          out_valid <= valid_next;
+          count <= count + {1'b0, skid_push} - {1'b0, skid_pop};
         end
       end
 
-      // the port's valid is registered with the reset enable that gates it,
-      // so each port bit is one gate after flops
-      always @(posedge clk) begin
-        if (!rst_n[i]) begin
-          shown <= 1'b0;
-        end else begin
-          shown <= valid_next & enable_next;
-        end
-      end
-
-      // the skid entries and the output register hold the word inverted,
+      // the skid entries and the output registers hold the word inverted,
       // because the flops have only an inverted output, and the read select
       // is one-hot
       always @* begin : skid_read
@@ -104,18 +143,15 @@ module pce_result_out (
         end
       end
 
-      always @(posedge clk) begin
-        if (out_free) begin
-          out_data_n <= ~(buffered ? skid_word : incoming);
-        end
-      end
-
       // held low in reset and in the test modes, data zero while not valid.
       // the static test inputs gate the port directly, because in shift mode
       // shown holds scan data.
-      assign space[i] = (free != 3'd0);
+      wire show_a = shown & !select & func_enable;
+      wire show_b = shown & select & func_enable;
+
+      assign space[i] = (free != 3'd0) | taken;
       assign res_valid[i] = shown & func_enable;
-      assign res_data[48*i +: 48] = ~out_data_n & {48{shown}} & {48{func_enable}};
+      assign res_data[48*i +: 48] = (~word_a_n & {48{show_a}}) | (~word_b_n & {48{show_b}});
     end
   endgenerate
 
