@@ -451,6 +451,20 @@ Reorder buffer
    ``res_ready`` is low. 32 is also the depth of the platform's register file
    and the range of the 5-bit slot.
 
+Output stage
+   Five results for each lane, in two output registers and three skid
+   entries behind them. A result taken in one cycle returns its credit to the
+   reorder buffer in the next, the buffer issues a result in that cycle, and
+   that result reaches the output stage four cycles later. The loop is five
+   cycles, so five entries keep one result per cycle. ``res_ready`` enters the
+   next state of four registers of each lane only: the select of the shown
+   output register, the valid, the flag that the other output register holds
+   the next result, and the register that counts the take. It reaches no data
+   register and no clock gate. An output register is loaded only when the
+   registers show it empty, so a taken register is refilled in the cycle
+   after the take while the other one is shown. A result that arrives while
+   nothing is shown loads both.
+
 Rule cache
    Four entries, as required. A returned rule whose location is already
    cached refreshes that entry, so repeated misses on one rule after an
