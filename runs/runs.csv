@@ -14,3 +14,5 @@ pimento_pce_place_4,pimento_pce,place_repair,-59.9,-47257.4,0.3,,,10064.1,61945,
 pimento_pce_place_5,pimento_pce,place,-303.2,-442123.8,-18.6,,,11092.6,67540,not kept
 pimento_pce_place_5,pimento_pce,place_repair,-86.3,-71568.3,0.0,,,11104.2,67614,not kept
 pimento_pce_synth_2,pimento_pce,synth,,,,,,8384.0,55050,36a5e7a
+pimento_pce_place_6,pimento_pce,place,-175.8,-180725.1,-17.5,,,10066.1,61096,ab0fc21
+pimento_pce_place_6,pimento_pce,place_repair,-31.9,-74.5,-3.2,,,10082.7,61168,ab0fc21
