@@ -52,8 +52,8 @@ module pce_result_out (
       wire skid_pop = load & buffered;
       wire [47:0] next_word = buffered ? skid_word : incoming;
 
-      // res_ready meets each of these registers through one gate. select has
-      // no reset, because it follows res_ready while nothing is shown.
+      // res_ready reaches these four registers and no others. select has no
+      // reset, because it follows res_ready while nothing is shown.
       wire shown_hold = rst_n[i] & enable_next & (shown | available);
       wire shown_drop = shown & !next_full & !available;
       wire next_hold = rst_n[i] & shown & (next_full | available);
