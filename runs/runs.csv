@@ -20,3 +20,6 @@ pce_bank_route_1,pce_bank,final,-4.05,-4.05,-1.44,0,0,3235.6,17613,012911d
 pce_bank_route_1,pce_bank,signoff,1.19,0,5.57,0,0,3235.6,17613,012911d
 pimento_pce_place_6,pimento_pce,place,-175.8,-180725.1,-17.5,,,10066.1,61096,ab0fc21
 pimento_pce_place_6,pimento_pce,place_repair,-31.9,-74.5,-3.2,,,10082.7,61168,ab0fc21
+pimento_pce_cts_1,pimento_pce,place_repair,-84.5,-9534.8,0.1,,,,61615,3edb8ed
+pimento_pce_cts_1,pimento_pce,cts,,,-33.0,,,,,3edb8ed
+pimento_pce_cts_1,pimento_pce,global_route_trial,,,,74544,,,,3edb8ed

@@ -12,81 +12,77 @@ BIST and scan.
 
 ![pimento_pce placed](runs/pimento_pce_place.png)
 
-*`pimento_pce` after placement (run `pimento_pce_place_4`), with the
-placement density over the layout: the top's logic in the west spine level
-with the middle channel, the four copies of `pce_bank` stacked east of it,
-and the output stage in the east column. The partition's own placement is in
-`runs/pce_bank_place.png`.*
+*`pimento_pce` after placement (run `pimento_pce_place_6`), with the
+placement density over the layout: the top's logic in the west spine, the
+four copies of `pce_bank` stacked east of it, and the output stage column on
+the east edge. The routed partition is in `runs/pce_bank_route.png` (run
+`pce_bank_route_1`, cells coloured by way).*
 
 ## Status
 
-The design stands through placement: specification, reference and protocol models, the
-whole RTL of both levels at `WAYS` = 4, the bench with all eleven runs passing,
-constraints for every mode, and both levels placed on their designed
-floorplans. Nothing has been routed yet, so no level is signed off, and the
-back end from the clock tree on (scan lockup latches, clock trees, routing,
-GDS, views and a whole `signoff run`) is open. The open items are listed in `signoff/pending`
-and below.
+`pce_bank` is routed to GDS and has had one whole `signoff run`: 24 checks
+pass, among them slack in every mode at every corner, drc, lvs, routing,
+equivalence and gate-level simulation, and four fail (listed below and in
+`signoff/pending`). `pimento_pce` is placed within 5% of the period at the
+slow corner and has had a trial clock tree and global route, which
+overflowed in the spine, so the top is not routed and neither level is signed
+off. The figures come from the commits named in `runs/runs.csv`: the
+partition's from 012911d, the top's placement from ab0fc21 (merged as 0da612d),
+the bench figures from CI's own run at the commit that carries this README.
 
 | area | state |
 |---|---|
-| specification, interface, review table | written (`doc/`) |
-| protocol models | both pass; eight broken variants each fail as expected (`doc/protocol_models.rst`) |
-| RTL | complete at `WAYS` = 4, lint-clean but for the unused scan inputs |
-| bench | 11 runs pass in Verilator; mutants caught: partition 28 of 30 and 19 of 20, top 29 of 30 and 18 of 20 |
-| `pce_bank` | placed, setup met at the slow corner (run `pce_bank_place_4`) |
-| `pimento_pce` | placed, setup not yet within 5% of the period (run `pimento_pce_place_4`) |
-| clock tree, routing, GDS, sign-off | not started (a trial tree of `pce_bank` ran out of hold buffers, run `pce_bank_cts_1`) |
-
-The design is not signed off. Every figure below names the run that made it,
-and `runs/runs.csv` gives the commit that holds each run's inputs. The bench
-figures and mutant counts come from commit cd86474 (CI's own run of
-`signoff run --only lock,design,bench,mutants` on both levels).
+| specification, interface, review table | written (`doc/`), with the scan and BIST maps |
+| protocol models | both pass; eight broken variants each fail as expected |
+| RTL | complete at `WAYS` = 4; not frozen |
+| bench | 11 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches (sign-off's coverage check, in CI) |
+| `pce_bank` | routed to GDS, whole sign-off run: 24 pass, 4 fail (run `pce_bank_route_1`) |
+| `pimento_pce` | placed, WNS -31.9 ps after the flow's repair (run `pimento_pce_place_6`); tree and trial global route on the previous RTL (run `pimento_pce_cts_1`); not routed |
+| netlist checks | scan shift passes on the routed partition and on the placed top with banks; BIST of all 52 macros passes, a planted fault flags exactly its macro; four-state reset and macro paths fail (runs `netlist_checks_1`, `pce_bank_route_1`) |
+| flat timing, drop across levels | scripts written (`scripts/flat_timing.tcl`, `scripts/ir_levels.py`); not run, since the top has no routed database |
 
 Open, with their figures:
 
-- The top's placed timing misses 5% of the period by 9.9 ps, and its request
-  path misses the partition budget. The five RTL changes that the paths call
-  for are in `runs/pimento_pce_place_4.rst`: one request register set per
-  bank, a registered result-port enable, a registered location compare ahead
-  of the cache's victim select, lane 0's configuration decode one stage
-  earlier, and the outstanding-miss count from registered return counts. A
-  first attempt at all five met the request budget but moved the cache's
-  location compare to the bank pins and ended at -86.3 ps, so its RTL was not
-  kept (run `pimento_pce_place_5`).
-- `make top-place` stops at its own check step, which does not yet accept the
-  reset synchronizer's first stage, bounded by `set_max_delay` alone; the
-  placed database is complete by then.
-- The top is over its cell limit (`signoff/pending`), and its outline is
-  1:1.5 rather than 1.6:1 because its logic needs a 64 um spine.
-- A trial global route of the top overflowed (79,209) in the middle of the
-  spine, on M3 and M5.
-- No clock tree, routing, GDS, hand-off view or whole `signoff run` yet. A
-  trial tree of `pce_bank` ran out of hold buffers on scan paths (run
-  `pce_bank_cts_1`): the chains must be ordered by clock branch and the
-  SRAM clock pins moved onto the register tree.
-- Not yet built: lockup latches and the top's chains through the banks, the
-  scan shift and four-state simulations, the BIST check of macro pins, flat
-  timing across both levels, and the static drop run across both levels.
+- `pce_bank` sign-off misses: slew on 10 pins at SS (worst 356 ps against
+  320), three scan-out ports without a buffer, static drop 0.78% (VDD) and
+  0.86% (VSS) against 0.5%, skew among the port registers 65.3 ps against 50,
+  clock slew 86.8 ps at TT against 60 on 14 pins, and no recorded figures yet.
+- The top's global route overflows (at least 74,544 after two iterations) in
+  the 63.7 um spine, where every request, return and result bus crosses. The
+  outline needs more spine or fewer crossings before the top can be routed.
+- The top's request path reaches the banks at 494.5 ps against the 350 ps of
+  the plan's split, and its return path misses its share by 48.4 ps. The flow
+  times both against the bank's views, which allow more, so it does not
+  repair them.
+- The top holds 49,958 logic cells against 48,000, and its outline is 1:1.5
+  rather than 1.6:1.
+- The routed partition's word macros have two cells at their write data, and
+  two value macros a hold buffer on read data, from clocking the macros 30 ps
+  ahead of their launching registers. `test_scan_out` is unknown after reset
+  in the four-state simulation.
+- Not yet done: the top's routing, GDS, views and sign-off run, flat timing,
+  the drop across both levels, an ECO stage, `make signoff` from a clean
+  checkout, and RTL freeze.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` placed: WNS +45.4 ps, TNS 0 (ideal clock, before repair) | `pce_bank_place_4` |
-| | | `pimento_pce` placed: WNS -59.9 ps, TNS -47.3 ns after the flow's repair at placement (ideal clock); the request path reaches the banks at 526.6 ps against 350 | `pimento_pce_place_4` |
-| partition budgets | `req_*` arrive at 350 ps, `ret_*` leave with 350 ps | request path +79.5 ps, return path +69.5 ps inside the bank | `pce_bank_place_4` |
-| hold at FF | met with 10 ps uncertainty | not yet judged (no clock tree) | |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` routed, sign-off: worst setup +1.19 ps in every mode and corner | `pce_bank_route_1` |
+| | | `pimento_pce` placed: WNS -31.9 ps, TNS -74.5 ps after the flow's repair (ideal clock) | `pimento_pce_place_6` |
+| hold at FF | met with 10 ps uncertainty | `pce_bank` sign-off: worst hold +5.57 ps; `pimento_pce` after its trial tree: -33.0 ps on key inputs | `pce_bank_route_1`, `pimento_pce_cts_1` |
+| partition budgets | `req_*` arrive at 350 ps, `ret_*` leave with 350 ps | inside the bank: met at sign-off (port budgets are its input and output delays); at the top: request 494.5 ps, return share -48.4 ps | `pce_bank_route_1`, `pimento_pce_place_6` |
 | lookups, four lanes, no locality | at least 2,400 per 1,000 cycles | 3,356 | bench, workload |
 | lookups, every key hits | at least 4,000 per 1,000 cycles | 4,000 | bench, peak |
 | one bank under conflict | at least 1,000 per 1,000 cycles | 1,000 (one, two, three and four lanes) | bench, bank |
-| memory BIST | all 52 macros, under 6,000 cycles, pass or fail per macro | 2,567 cycles, every fail bit 0; a planted fault flags exactly its macro in the unit simulations | bench, bist |
-| `pce_bank` size | about 20,000 cells, at most 40,000; 12 macros | 12,463 cells after synthesis, 13,754 placed; 12 macros | `pce_bank_place_4` |
-| `pimento_pce` size | about 16,000 cells, at most 32,000 (a synthesized netlist may hold 48,000 without buffers and ties); 4 macros | 55,430 cells after synthesis, about 50,600 without buffers and ties (over the limit), 13,453 flops; 4 macros | `pimento_pce_place_4` |
-| partition utilization | 52% at the start | 52.9% | `pce_bank_place_4` |
-| outline | rectangle near 1.6:1, channels at most 12 um | die 334.6 x 500.3 um (1:1.495), spine 63.7 um, channels 2.97 and 9.45 um | `pimento_pce_place_4` |
-| layers | partition M1 to M6, top to M7, M8 and M9 power | set in both flows; checked on the placed partition | `pce_bank_place_4` |
-| SLVT | at most 28% of cells | `pce_bank` 12.9%; `pimento_pce` 0% (LVT and RVT only) | `pce_bank_place_4`, `pimento_pce_place_4` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | not yet run | |
-| scan | four chains per level, lengths within 10% | `pce_bank`: 1,185 and 1,186 flops, 0.1% apart; top chains not yet stitched through the banks | `pce_bank_place_4` |
+| memory BIST | all 52 macros, under 6,000 cycles, pass or fail per macro | 2,567 cycles in the bench and on the placed netlists; a fault planted in each macro in turn flags exactly its own bit | bench, `netlist_checks_1` |
+| `pce_bank` size | about 20,000 cells, at most 40,000; 12 macros | 11,850 logic cells at synthesis (sign-off's count), 17,613 routed with 5,486 buffers; 12 macros | `pce_bank_route_1` |
+| `pimento_pce` size | about 16,000 cells, at most 32,000 (48,000 without buffers and ties in the synthesized netlist); 4 macros | 54,784 cells after synthesis, 49,958 without buffers and ties (over the limit); 4 macros | `pimento_pce_place_6` |
+| partition utilization | 52% at the start | 53.0% placed | `pce_bank_route_1` |
+| outline | rectangle near 1.6:1, channels at most 12 um | die 333.45 x 500.31 um (1:1.5), spine 63.7 um, channels 2.97 and 9.45 um | `pimento_pce_place_6` |
+| layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6 (sign-off's routing check passes); top settings and grid checked when placed | `pce_bank_route_1`, `pimento_pce_cts_1` |
+| SLVT | at most 28% of cells | `pce_bank` 11.1% routed; `pimento_pce` 0% (LVT and RVT only) | `pce_bank_route_1`, `pimento_pce_place_6` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.78% VDD, 0.86% VSS (over); top not run | `pce_bank_route_1` |
+| scan | four chains per level, lengths within 10% | `pce_bank`: 1,185 and 1,186 flops with 28 lockup latches; top: 3,376 own flops a chain, then chain k of each bank, 159 lockup latches | `pce_bank_route_1`, `pimento_pce_cts_1` |
+| clock tree | trunk to the bank pins, bank registers level with the top's | `pce_bank`: 358.0 ps mean insertion, 112.9 ps skew (slow, extracted); top: bank registers 12.5 to 63.3 ps ahead of the top's at the slow corner (wire estimate) | `pce_bank_route_1`, `pimento_pce_cts_1` |
 
 `WAYS` stays at 4. The partition came to 12,463 cells at synthesis against a
 plan of 20,000, and five or six ways would bring it nearer. They would also
@@ -123,10 +119,17 @@ sign-off is the installed `signoff` command, which the project configures in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench` on both levels (mutants on the partition), placement of `pce_bank` with its checks, `signoff run --early` on both levels, and the floorplan check |
+| `make ci` | the test command (`.ci/run` calls it): model tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, placement of `pce_bank` with its checks and views, `signoff run --early` on both levels, and the floorplan check |
 | `make sim` | every bench run in Verilator, directly |
 | `make model` | the Murphi models (outside CI, a few minutes) |
-| `make bank-place`, `make top-place` | each level through placement |
+| `make bank-place`, `make bank-cts`, `make bank-route`, `make bank-final` | the partition through each stage |
+| `make top-place`, `make top-place-repair`, `make top-cts` | the top through placement and its tree |
 | `make bank-check`, `make top-check` | the floorplan and scan targets on a placed database |
+| `make bank-clocks`, `make top-clocks` | insertion delay and skew, one corner a session, and the partitions' registers against the top's |
+| `make netlist-checks` | scan shift, four-state reset, BIST with planted faults and macro paths on the final netlists |
+| `make flat-timing`, `make ir-levels`, `make layout-figures` | flat timing of both levels, the drop across both levels, and the figures sign-off does not measure |
+| `make views` | hand-off views of both levels |
+| `make signoff` | both levels from a clean build to GDS, sign-off of each with `--record`, and the project's own checks |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. `make signoff` has not yet
+run to its end, because the top does not route.
