@@ -135,3 +135,11 @@ The output stage still sits in the spine (median x = 112 um), and both
 edge. A placement
 region for ``u_result`` in the east column would give that time back. The
 request budget (-144.5 ps) is unchanged by this run.
+
+``make layout-figures`` on this run's repaired database and the routed
+partition of ``pce_bank_route_1`` passed every item: SLVT 11.1% in the
+partition, 0% in the top's own cells and 5.9% of the whole (7,812 of 131,620
+placed cells), bank channels 2.97, 9.45 and 2.97 um, outline 0.67, and four
+whole scan chains of 8,117 to 8,121 flops through the top and ``u_bank0`` to
+``u_bank3``. The BIST cycle count read from CI's bench run at commit 6e249a2
+is 2,567.

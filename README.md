@@ -28,14 +28,14 @@ slow corner and has had a trial clock tree and global route, which
 overflowed in the spine, so the top is not routed and neither level is signed
 off. The figures come from the commits named in `runs/runs.csv`: the
 partition's from 012911d, the top's placement from ab0fc21 (merged as 0da612d),
-the bench figures from CI's own run at the commit that carries this README.
+the bench figures, coverage and mutant counts from CI's own run at commit 6e249a2, which passed in 25 minutes.
 
 | area | state |
 |---|---|
 | specification, interface, review table | written (`doc/`), with the scan and BIST maps |
 | protocol models | both pass; eight broken variants each fail as expected |
 | RTL | complete at `WAYS` = 4; not frozen |
-| bench | 11 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches (sign-off's coverage check, in CI) |
+| bench | 11 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches (sign-off's coverage check, in CI); mutants caught: partition 28 of 30 and 19 of 20, top 29 of 30 and 18 of 20 |
 | `pce_bank` | routed to GDS, whole sign-off run: 24 pass, 4 fail (run `pce_bank_route_1`) |
 | `pimento_pce` | placed, WNS -31.9 ps after the flow's repair (run `pimento_pce_place_6`); tree and trial global route on the previous RTL (run `pimento_pce_cts_1`); not routed |
 | netlist checks | scan shift passes on the routed partition and on the placed top with banks; BIST of all 52 macros passes, a planted fault flags exactly its macro; four-state reset and macro paths fail (runs `netlist_checks_1`, `pce_bank_route_1`) |
@@ -79,9 +79,9 @@ Open, with their figures:
 | partition utilization | 52% at the start | 53.0% placed | `pce_bank_route_1` |
 | outline | rectangle near 1.6:1, channels at most 12 um | die 333.45 x 500.31 um (1:1.5), spine 63.7 um, channels 2.97 and 9.45 um | `pimento_pce_place_6` |
 | layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6 (sign-off's routing check passes); top settings and grid checked when placed | `pce_bank_route_1`, `pimento_pce_cts_1` |
-| SLVT | at most 28% of cells | `pce_bank` 11.1% routed; `pimento_pce` 0% (LVT and RVT only) | `pce_bank_route_1`, `pimento_pce_place_6` |
+| SLVT | at most 28% of cells | `pce_bank` 11.1% routed; `pimento_pce` 0% (LVT and RVT only); whole 5.9% | `pce_bank_route_1`, `pimento_pce_place_6` |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.78% VDD, 0.86% VSS (over); top not run | `pce_bank_route_1` |
-| scan | four chains per level, lengths within 10% | `pce_bank`: 1,185 and 1,186 flops with 28 lockup latches; top: 3,376 own flops a chain, then chain k of each bank, 159 lockup latches | `pce_bank_route_1`, `pimento_pce_cts_1` |
+| scan | four chains per level, lengths within 10% | `pce_bank`: 1,185 and 1,186 flops with 28 lockup latches; top: 3,376 own flops a chain, then chain k of each bank, 159 lockup latches; whole chains 8,117 to 8,121 | `pce_bank_route_1`, `pimento_pce_cts_1`, `pimento_pce_place_6` |
 | clock tree | trunk to the bank pins, bank registers level with the top's | `pce_bank`: 358.0 ps mean insertion, 112.9 ps skew (slow, extracted); top: bank registers 12.5 to 63.3 ps ahead of the top's at the slow corner (wire estimate) | `pce_bank_route_1`, `pimento_pce_cts_1` |
 
 `WAYS` stays at 4. The partition came to 12,463 cells at synthesis against a
