@@ -130,7 +130,7 @@ def write_rst(path, top_map, bank_map, cells, source):
     rows = [("Bit", "Macro instance", "Macro")]
     for bit, name in sorted(bank_map.items()):
         rows.append((str(bit), f"``{name}``", f"``{cells.get(name, '')}``"))
-    out.extend(table(rows))
+    out.extend(netlist.table(rows))
     out.append("")
     out.append("Top")
     out.append("---")
@@ -141,19 +141,9 @@ def write_rst(path, top_map, bank_map, cells, source):
     for bit, name in sorted(top_map.items()):
         cell = cells.get(name.split(".", 1)[1] if name.startswith("u_bank") else name, "")
         rows.append((str(bit), f"``{name}``", f"``{cell}``"))
-    out.extend(table(rows))
+    out.extend(netlist.table(rows))
     with open(path, "w") as file:
         file.write("\n".join(out) + "\n")
-
-
-def table(rows):
-    widths = [max(len(r[i]) for r in rows) for i in range(len(rows[0]))]
-    rule = "  ".join("=" * w for w in widths)
-    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(rows[0], widths)).rstrip(), rule]
-    for row in rows[1:]:
-        lines.append("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return lines
 
 
 def main():

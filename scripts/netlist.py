@@ -384,3 +384,14 @@ def output_pin(cells, instance):
 
 def input_pins(cells, instance):
     return cells[instance.cell].port_bits("input")
+
+
+# reStructuredText simple table, header row first
+def table(rows):
+    widths = [max(len(r[i]) for r in rows) for i in range(len(rows[0]))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(rows[0], widths)).rstrip(), rule]
+    for row in rows[1:]:
+        lines.append("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines

@@ -239,7 +239,7 @@ def level_section(out, title, result):
         lengths.append(chain["length"])
         rows.append((str(index), f"``{chain['in']}``", f"``{chain['out']}``", f"{chain['length']:,}",
                      f"{own:,}", str(chain["lockups"]), "yes" if chain["parity"] else "no"))
-    out.extend(table(rows))
+    out.extend(netlist.table(rows))
     out.append("")
     crossings = sum(1 for c in chains.values() for s in c["segments"] if s["level"] not in (result["module"], "lockup"))
     if result["partitions"] and not crossings:
@@ -262,7 +262,7 @@ def level_section(out, title, result):
             else:
                 label = "own" if segment["level"] == result["module"] else f"``{segment['level']}`` chain {segment['chain']}"
                 rows.append((str(index), label, f"{segment['flops']:,}", f"``{segment['first']}``", f"``{segment['last']}``"))
-    out.extend(table(rows))
+    out.extend(netlist.table(rows))
     out.append("")
     out.append("The level's own flops on each chain, by unit:")
     out.append("")
@@ -272,18 +272,8 @@ def level_section(out, title, result):
     for name in units:
         label = name if name.startswith("registers") else f"``{name}``"
         rows.append((label,) + tuple(f"{counts[i][name]:,}" for i in sorted(chains)))
-    out.extend(table(rows))
+    out.extend(netlist.table(rows))
     out.append("")
-
-
-def table(rows):
-    widths = [max(len(r[i]) for r in rows) for i in range(len(rows[0]))]
-    rule = "  ".join("=" * w for w in widths)
-    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(rows[0], widths)).rstrip(), rule]
-    for row in rows[1:]:
-        lines.append("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return lines
 
 
 def main():
