@@ -137,10 +137,11 @@ set spine_route [expr {$spine_demand / ($vertical_tracks * $usable)}]
 
 # The lanes, the cache and the reorder buffers sit beside u_bank1 and u_bank2, while the
 # registers at the bank pins spread along the spine. Scan adds about an eighth to the synthesized
-# area and repair about a quarter more, and the region is filled to 60%.
+# area and repair about a quarter more, and the region is filled to 60% (PCE_SPINE_FILL, for trials).
 set growth 1.4
 set logic_height [expr {2 * $bank_height + $middle_channel}]
-set spine_area [expr {$growth * $core_area / ($logic_height * 0.6)}]
+set spine_fill [expr {[info exists ::env(PCE_SPINE_FILL)] ? $::env(PCE_SPINE_FILL) : 0.6}]
+set spine_area [expr {$growth * $core_area / ($logic_height * $spine_fill)}]
 set spine [round_up [expr {max($spine_route, $spine_area)}] 1.08]
 
 # east column: the output stage within one pin span either side of the result pins (one pin on
