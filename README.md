@@ -22,7 +22,7 @@ the east edge. The routed partition is in `runs/pce_bank_route.png` (run
 
 `pce_bank` is routed to GDS and has had one whole `signoff run`: 24 checks
 pass, among them slack in every mode at every corner, drc, lvs, routing,
-equivalence and gate-level simulation, and four fail (listed below and in
+equivalence and gate-level simulation, and three fail (listed below and in
 `signoff/pending`). `pimento_pce` is placed within 5% of the period at the
 slow corner and has had a trial clock tree and global route, which
 overflowed in the spine, so the top is not routed and neither level is signed
@@ -36,7 +36,7 @@ the bench figures, coverage and mutant counts from CI's own run at commit 6e249a
 | protocol models | both pass; eight broken variants each fail as expected |
 | RTL | complete at `WAYS` = 4; not frozen |
 | bench | 11 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches (sign-off's coverage check, in CI); mutants caught: partition 28 of 30 and 19 of 20, top 29 of 30 and 18 of 20 |
-| `pce_bank` | routed to GDS, whole sign-off run: 24 pass, 4 fail (run `pce_bank_route_1`) |
+| `pce_bank` | routed to GDS, whole sign-off run: 24 pass, 3 fail, all pending; figures recorded (run `pce_bank_route_1`) |
 | `pimento_pce` | placed, WNS -31.9 ps after the flow's repair (run `pimento_pce_place_6`); tree and trial global route on the previous RTL (run `pimento_pce_cts_1`); not routed |
 | netlist checks | scan shift passes on the routed partition and on the placed top with banks; BIST of all 52 macros passes, a planted fault flags exactly its macro; four-state reset and macro paths fail (runs `netlist_checks_1`, `pce_bank_route_1`) |
 | flat timing, drop across levels | scripts written (`scripts/flat_timing.tcl`, `scripts/ir_levels.py`); not run, since the top has no routed database |
@@ -46,10 +46,15 @@ Open, with their figures:
 - `pce_bank` sign-off misses: slew on 10 pins at SS (worst 356 ps against
   320), three scan-out ports without a buffer, static drop 0.78% (VDD) and
   0.86% (VSS) against 0.5%, skew among the port registers 65.3 ps against 50,
-  clock slew 86.8 ps at TT against 60 on 14 pins, and no recorded figures yet.
-- The top's global route overflows (at least 74,544 after two iterations) in
-  the 63.7 um spine, where every request, return and result bus crosses. The
-  outline needs more spine or fewer crossings before the top can be routed.
+  and clock slew 86.8 ps at TT against 60 on 14 pins. Its figures are
+  recorded in `runs/signoff.csv`, so with these rows pending its verdict is
+  OPEN.
+- The top's global route overflows (at least 74,544 after two iterations,
+  run `pimento_pce_cts_1`). The overflow sits in one gcell column at the
+  banks' west edge, where 922 pins per bank meet a view that blocks M1 to M6
+  up to the edge; a 20 um wider spine took a quarter off the total and left
+  that column as it was (run `pimento_pce_floorplan_trial_1`). The banks need
+  a pin-access margin or their pins spread before the top can be routed.
 - The top's request path reaches the banks at 494.5 ps against the 350 ps of
   the plan's split, and its return path misses its share by 48.4 ps. The flow
   times both against the bank's views, which allow more, so it does not
