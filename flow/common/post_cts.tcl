@@ -79,6 +79,10 @@ proc launchers {inst} {
   return [lsort -unique $found]
 }
 
+if {[info exists ::env(PCE_CTS_LATE_LIMIT)]} {
+  source $::env(PCE_COMMON)/clock_balance.tcl
+}
+
 # Each detached macro clock pin gets a buffer of its own, fed from the ungated tree at the point
 # whose arrival puts the macro about a lead ahead of the mean of its launching registers. Macro
 # inputs need 50 ps of hold, and their launchers sit on gated branches that the builder balances
@@ -145,10 +149,6 @@ foreach entry $::pce_detached {
 }
 detailed_placement
 estimate_parasitics -placement
-
-if {[info exists ::env(PCE_CTS_LATE_LIMIT)]} {
-  source $::env(PCE_COMMON)/clock_balance.tcl
-}
 
 # Each macro input wants 50 ps of hold, and the input ports are budgeted from the mean clock
 # arrival, so hold repair needs more buffers than the stock fifth of the instance count. The
