@@ -80,22 +80,22 @@ request at its bank and a result port that takes its result at once.
    * - 2
      - L1
      - top
-     - Lookup register: key, reorder slot and a write-queue entry, loaded only
-       when all three are free. The key leaves the FIFO, and the lane drives a
-       ``key_credit`` pulse from this edge.
+     - Lookup register: key, its target bank from the two bank-select bits,
+       reorder slot and a write-queue entry, loaded only when all three are
+       free. The key leaves the FIFO, and the lane drives a ``key_credit``
+       pulse from this edge.
    * - 3
      - L2
      - top
      - The cache compare runs from the lookup register. A hit's word enters
-       the write queue. A miss registers its key and its target bank, taken
-       from the two bank-select bits and held one-hot.
+       the write queue. A miss registers its key, its target bank, held
+       one-hot, and the bucket index from the target bank's positions.
    * - 4
      - L3, *t*
      - top
      - Request registers of the target bank's copy, beside that bank's pins:
-       key, slot and the bucket index from that bank's own positions, loaded
-       when the lane holds a credit for the bank. The wire along the spine
-       lies in the cycle before this edge.
+       key, slot and bucket index, loaded when the lane holds a credit for
+       the bank. The wire along the spine lies in the cycle before this edge.
    * - 5
      - *t*\ +1
      - bank
@@ -160,14 +160,15 @@ Units
    * - ``pce_lane``
      - 4
      - Key input register, eight-entry input FIFO and key credits, lookup
-       register, bank select, L2 register, one credit counter (0 to 3) for
+       register, bank select and bucket index select, L2 register, one
+       credit counter (0 to 3) for
        each bank and the issue to it, dropped-key counter, reorder slot
        allocation and write-queue reservation.
    * - ``pce_request_copy``
      - 4
      - Request registers of the four lanes for one bank, beside that bank's
-       pins: valid, key, slot and the bucket index from that bank's
-       positions. One clock gate per lane, open while the lane's L2 holds a
+       pins: valid, key, slot and the bucket index from the lane's L2
+       register. One clock gate per lane, open while the lane's L2 holds a
        request for the bank. Reset with its bank.
    * - ``pce_rule_cache``
      - 1
@@ -189,7 +190,9 @@ Units
      - 1
      - Lane 0 decode of opcodes 8 to 10, the bucket positions of every bank
        and the two bank-select positions, register reads, answers, and the
-       drain that precedes a position write.
+       drain that precedes a position write. The drain also waits for every
+       lane's lookup register to empty, because that register holds a target
+       bank selected with the positions in force when the key loaded.
    * - ``pce_bist_ctrl``
      - 1
      - Starts every BIST engine, runs the march of the four reorder macros,
@@ -221,8 +224,8 @@ wrappers: ``pce_sram_256x128``, ``pce_sram_256x32``, ``pce_sram_32x46``,
 ``pce_clock_gate`` (``ICGx1_ASAP7_75t_R``, test enable from ``test_mode`` or
 ``test_scan_enable``) and ``pce_sync``. The bucket and bank-select positions
 are held in ``pce_config`` and not in the banks, so the top computes the
-index that the bank uses. The lane's bank select and the copies' bucket index
-use one select of key bits by position, ``pce_key_select``.
+index that the bank uses. The lane's bank select and its bucket index use one
+select of key bits by position, ``pce_key_select``.
 
 Memories
 --------
@@ -568,8 +571,13 @@ placed design yet.
      - 122 to 128 of 350
    * - request copy cycle, in the top
      - scan flop 96, buffers to four copies about 60, up to 250 um of wire
-       125 to 160, bucket index select 372 (synthesized netlist), setup 16
-     - 702 to 739 of 970
+       125 to 160, setup 16
+     - 297 to 332 of 970
+   * - bucket index cycle, in the top
+     - L1 bank register and its buffers to the position select, then the
+       index select (606.5 in the synthesized netlist, run
+       ``pimento_pce_synth_5``), setup 16
+     - about 620 of 970, before wire
    * - cache compare cycle, in the top
      - lookup register to the hit and its word: the compare reads the
        entries' flops directly, 128-bit AND and the hit word select (706.4
@@ -602,8 +610,9 @@ compare, select and wire together came to 1,040 to 1,110 ps flat. With it
 moved, the crossing cycle carries select and wire only, about 700 ps flat. The
 request registers are copied for each bank and stand against its pin edge, so
 the request path's top share holds no spine wire. That wire lies in the cycle
-from L2 to the copies, beside the bucket index select, and it is why the lanes
-sit level with the middle of the bank column.
+from L2 to the copies, which holds no logic but buffers because the lane
+selects the bucket index a cycle earlier, and it is why the lanes sit level
+with the middle of the bank column.
 
 The results and their credits cross the bank row between the reorder buffers
 and the output stage, about 250 to 300 um, and each path crosses once in a
@@ -1059,7 +1068,7 @@ bank: four ways                        2,880
 bank: grant register, pipeline, BIST   about 400
 bank total                             about 5,000
 top: key input registers and FIFOs     4,610
-top: L1 and L2 registers               1,090
+top: L1 and L2 registers               1,129
 top: request copies                    2,270
 top: return registers                  1,290
 top: rule cache                        1,210

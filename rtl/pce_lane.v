@@ -15,6 +15,7 @@ module pce_lane #(
   output wire [15:0]  dropped_keys,
 
   input  wire [13:0]  bank_position,
+  input  wire [223:0] bucket_position,
 
   output wire [127:0] lookup_key,
   output wire [4:0]   lookup_slot,
@@ -49,7 +50,7 @@ module pce_lane #(
   output wire [3:0]   request_issue,
   output wire [127:0] request_key_n,
   output wire [4:0]   request_slot_n,
-  output wire         request_config,
+  output wire [7:0]   request_index_n,
   input  wire [3:0]   req_credit,
   input  wire [2:0]   return_count
 );
@@ -157,6 +158,7 @@ module pce_lane #(
   reg          l1_valid;
   reg          l1_config;
   reg  [127:0] l1_key_n;
+  reg  [1:0]   l1_bank;
   reg  [4:0]   l1_slot;
   wire         l2_valid;
   wire         l2_issue;
@@ -190,9 +192,25 @@ module pce_lane #(
     end
   end
 
+  // The target bank is selected as the key loads into L1, so that the bucket
+  // index select from L1 to L2 starts from a register. The positions change
+  // only while every lane's L1 is empty.
+  wire [1:0] head_bank;
+  wire       head_config = (fifo_head[127:124] == `PCE_TYPE_CONFIG);
+
+  pce_key_select #(
+    .KEYS (1),
+    .BITS (2)
+  ) u_bank_select (
+    .key      (fifo_head),
+    .position (bank_position),
+    .select   (head_bank)
+  );
+
   always @(posedge l1_gated_clk) begin
     l1_key_n <= ~fifo_head;
-    l1_config <= (fifo_head[127:124] == `PCE_TYPE_CONFIG);
+    l1_config <= head_config;
+    l1_bank <= (CONFIG_LANE & head_config) ? fifo_head[119:118] : head_bank;
     l1_slot <= rob_slot;
   end
 
@@ -218,16 +236,28 @@ module pce_lane #(
   assign config_address = fifo_head[21:14];
   assign config_load = CONFIG_LANE & l1_load;
 
-  // bank select and answers at L1 to L2
-  wire [1:0] lookup_bank;
+  // answers at L1 to L2
+  // bucket index from the positions of the key's own bank, so that the request
+  // copies beside the banks only register it
+  reg  [55:0] target_position;
+  wire [7:0]  lookup_index;
+
+  always @* begin
+    case (l1_bank)
+      2'd0: target_position = bucket_position[55:0];
+      2'd1: target_position = bucket_position[111:56];
+      2'd2: target_position = bucket_position[167:112];
+      default: target_position = bucket_position[223:168];
+    endcase
+  end
 
   pce_key_select #(
     .KEYS (1),
-    .BITS (2)
-  ) u_bank_select (
+    .BITS (8)
+  ) u_index_select (
     .key      (l1_key),
-    .position (bank_position),
-    .select   (lookup_bank)
+    .position (target_position),
+    .select   (lookup_index)
   );
 
   // configuration packets on other lanes get an error answer
@@ -252,13 +282,12 @@ module pce_lane #(
   // miss register (L2), with its target bank one-hot and zero while empty
   reg  [127:0] l2_key;
   reg  [4:0]   l2_slot;
-  reg          l2_config;
+  reg  [7:0]   l2_index;
   reg  [3:0]   l2_target;
   wire [3:0]   issue_bank;
   wire         l2_gated_clk;
 
-  wire [1:0] next_bank = (CONFIG_LANE & l1_config) ? l1_key[119:118] : lookup_bank;
-  wire [3:0] next_target = {next_bank == 2'd3, next_bank == 2'd2, next_bank == 2'd1, next_bank == 2'd0};
+  wire [3:0] next_target = {l1_bank == 2'd3, l1_bank == 2'd2, l1_bank == 2'd1, l1_bank == 2'd0};
 
   pce_clock_gate u_l2_gate (
     .clk         (clk),
@@ -270,7 +299,7 @@ module pce_lane #(
   always @(posedge l2_gated_clk) begin
     l2_key <= l1_key;
     l2_slot <= l1_slot;
-    l2_config <= CONFIG_LANE & l1_config;
+    l2_index <= (CONFIG_LANE & l1_config) ? l1_key[117:110] : lookup_index;
   end
 
   always @(posedge clk) begin
@@ -307,7 +336,7 @@ module pce_lane #(
   assign request_issue = issue_bank;
   assign request_key_n = ~l2_key;
   assign request_slot_n = ~l2_slot;
-  assign request_config = l2_config;
+  assign request_index_n = ~l2_index;
 
   // requests sent and not yet returned. the misses are counted from a
   // register a cycle late, as the returns are, so the counter holds the

@@ -3,13 +3,11 @@ module pce_request_copy (
   input  wire         rst_n,
   input  wire         clock_gate_test,
 
-  input  wire [55:0]  bucket_position,
-
   input  wire [3:0]   lane_target,
   input  wire [3:0]   lane_issue,
   input  wire [511:0] lane_key_n,
   input  wire [19:0]  lane_slot_n,
-  input  wire [3:0]   lane_config,
+  input  wire [31:0]  lane_index_n,
 
   output wire [3:0]   req_valid,
   output wire [511:0] req_key,
@@ -18,19 +16,6 @@ module pce_request_copy (
 );
 
   genvar l;
-
-  // bucket index from this bank's own positions
-  wire [31:0] bucket;
-
-  pce_key_select #(
-    .KEYS         (4),
-    .BITS         (8),
-    .KEY_INVERTED (1'b1)
-  ) u_index (
-    .key      (lane_key_n),
-    .position (bucket_position),
-    .select   (bucket)
-  );
 
   // request registers, one set per lane. every one is held inverted, so that
   // the bank pins are driven straight from the flops' inverted outputs.
@@ -67,7 +52,7 @@ module pce_request_copy (
 
       always @(posedge gated_clk) begin
         request_key_n <= key_n;
-        request_index_n <= lane_config[l] ? key_n[117:110] : ~bucket[8*l +: 8];
+        request_index_n <= lane_index_n[8*l +: 8];
         request_slot_n <= lane_slot_n[5*l +: 5];
       end
 

@@ -209,7 +209,7 @@ module pimento_pce (
   wire [15:0]   lane_issue;
   wire [511:0]  lane_key_n;
   wire [19:0]   lane_slot_n;
-  wire [3:0]    lane_config;
+  wire [31:0]   lane_index_n;
   wire [15:0]   lane_req_credit;
   wire [3:0]    result_credit;
   wire [3:0]    push_valid;
@@ -259,6 +259,7 @@ module pimento_pce (
         .key_credit      (lane_credit[i]),
         .dropped_keys    (dropped_keys[16*i +: 16]),
         .bank_position   (bank_position),
+        .bucket_position (bucket_position),
         .lookup_key      (lookup_key[128*i +: 128]),
         .lookup_slot     (lookup_slot[5*i +: 5]),
         .lookup_valid    (lookup_valid[i]),
@@ -289,7 +290,7 @@ module pimento_pce (
         .request_issue   (lane_issue[4*i +: 4]),
         .request_key_n   (lane_key_n[128*i +: 128]),
         .request_slot_n  (lane_slot_n[5*i +: 5]),
-        .request_config  (lane_config[i]),
+        .request_index_n (lane_index_n[8*i +: 8]),
         .req_credit      (lane_req_credit[4*i +: 4]),
         .return_count    (return_count)
       );
@@ -349,12 +350,11 @@ module pimento_pce (
         .clk             (clk),
         .rst_n           (bank_rst_n[b]),
         .clock_gate_test (clock_gate_test),
-        .bucket_position (bucket_position[56*b +: 56]),
         .lane_target     (target),
         .lane_issue      (issue),
         .lane_key_n      (lane_key_n),
         .lane_slot_n     (lane_slot_n),
-        .lane_config     (lane_config),
+        .lane_index_n    (lane_index_n),
         .req_valid       (bank_req_valid[4*b +: 4]),
         .req_key         (bank_req_key[512*b +: 512]),
         .req_index       (bank_req_index[32*b +: 32]),
