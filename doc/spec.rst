@@ -570,14 +570,22 @@ placed design yet.
      - scan flop 96, up to 40 um of wire to the bank's pins 20 to 26
      - 122 to 128 of 350
    * - request copy cycle, in the top
-     - scan flop 96, buffers to four copies about 60, up to 250 um of wire
-       125 to 160, setup 16
-     - 297 to 332 of 970
+     - the worst is the valid: a credit count through the issue into the
+       copy's valid register (194.7 in the synthesized netlist, run
+       ``pimento_pce_synth_5``), buffers to four copies about 60, up to
+       250 um of wire 125 to 160, setup 16
+     - 415 to 451 of 970
+   * - bank select cycle, in the top
+     - FIFO read pointer through the FIFO head and the bank select into the
+       lookup register's bank (559.3 in the synthesized netlist, run
+       ``pimento_pce_synth_5``), 100 to 200 um of wire from the FIFO beside
+       the key pins 60 to 130, setup 16
+     - 666 to 740 of 970
    * - bucket index cycle, in the top
      - L1 bank register and its buffers to the position select, then the
        index select (606.5 in the synthesized netlist, run
        ``pimento_pce_synth_5``), setup 16
-     - about 620 of 970, before wire
+     - about 650 of 970, before wire
    * - cache compare cycle, in the top
      - lookup register to the hit and its word: the compare reads the
        entries' flops directly, 128-bit AND and the hit word select (706.4
@@ -985,6 +993,15 @@ apart from its registers upsets the 50 ps hold at its inputs. The tree is
 built for the registers alone, and each macro clock pin then gets a buffer of
 its own, fed from the ungated tree where its arrival is about 30 ps ahead of
 the mean arrival at the registers that launch into the macro.
+
+In the bank, the builder's tree is corrected before the macro buffers and
+hold repair. The builder places its buffers by its own geometry, and
+legalization moves those that fall on a macro into the channels between the
+macros. The leaves of the way channels' gated branches ended 36 to 53 um from
+their registers, across a macro, and broke the clock slew limit. Each leaf
+buffer more than 15 um from the median of its registers therefore moves
+there. A register more than 25 ps later than the mean then moves to a leaf of
+its branch within 15 um that arrives within 12.5 ps of the mean.
 
 Memory BIST
 -----------

@@ -79,6 +79,57 @@ proc launchers {inst} {
   return [lsort -unique $found]
 }
 
+# Feeds a clock pin from a net through buffers added one at a time, while the pin's re-estimated
+# arrival (the measure command) approaches the target, and keeps the best count. A pin that had
+# a net keeps it when no count does better.
+proc feed_chain {sink feed target x y master prefix measure limit} {
+  set block [ord::get_db_block]
+  set original [$sink getNet]
+  set best [list 1e9 0]
+  if {$original != "NULL"} {
+    set best [list [expr {abs([{*}$measure] - $target)}] 0]
+  }
+  set stages {}
+  for {set stage 1} {$stage <= $limit} {incr stage} {
+    set buffer [odb::dbInst_create $block $master "${prefix}_$stage"]
+    set net [odb::dbNet_create $block "[string map {clkbuf clknet} $prefix]_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend stages [list $buffer $net]
+    $sink disconnect
+    $sink connect $net
+    estimate_parasitics -placement
+    set now [{*}$measure]
+    if {abs($now - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($now - $target)}] $stage]
+    }
+    if {$now > $target} {
+      break
+    }
+    set feed $net
+  }
+  set keep [lindex $best 1]
+  $sink disconnect
+  if {$keep == 0} {
+    $sink connect $original
+  } else {
+    $sink connect [lindex $stages [expr {$keep - 1}] 1]
+  }
+  foreach entry [lrange $stages $keep end] {
+    odb::dbInst_destroy [lindex $entry 0]
+    odb::dbNet_destroy [lindex $entry 1]
+  }
+  estimate_parasitics -placement
+  return $keep
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
 if {[info exists ::env(PCE_CTS_LATE_LIMIT)]} {
   source $::env(PCE_COMMON)/clock_balance.tcl
 }
@@ -102,6 +153,9 @@ set buffer_master [[ord::get_db] findMaster $::env(PCE_CTS_MACRO_BUFFER)]
 set count 0
 foreach entry $::pce_detached {
   lassign $entry inst pin old
+  if {[[$inst getMaster] getName] eq "pce_bank"} {
+    continue
+  }
   set registers [launchers $inst]
   if {![llength $registers]} {
     utl::error FLW 853 "clock tree: no launching registers found for [$inst getName]"
@@ -146,6 +200,52 @@ foreach entry $::pce_detached {
   incr count
   utl::info FLW 852 [format "clock tree: %s/%s from %s, %d launchers at %.1f ps mean, macro about %.1f ps (target %.1f), %.1f um" \
     [$inst getName] $pin [$net getName] [llength $registers] [expr {$target + $lead}] $estimate $target $distance]
+}
+
+# Each partition's clock pin is fed from the ungated tap nearest it that is early enough, through
+# buffers, so that the partition's registers, at its own mean insertion (its clock report at the
+# same corner), land on the mean of this level's registers.
+if {[info exists ::env(PCE_BANK_INSERTION)] && $::env(PCE_BANK_INSERTION) ne ""} {
+  set sum 0.0
+  set registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [regexp {^(ICG|DLL|DHL)} [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock != "NULL" && [$clock getNet] != "NULL"} {
+      set sum [expr {$sum + [pin_arrival $clock]}]
+      incr registers
+    }
+  }
+  set mean [expr {$sum / $registers}]
+  set target [expr {$mean - $::env(PCE_BANK_INSERTION)}]
+  foreach entry $::pce_detached {
+    lassign $entry inst pin old
+    if {[[$inst getMaster] getName] ne "pce_bank"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    set box [$iterm getBBox]
+    set px [expr {[[$inst getBBox] xMin] - 3 * $dbu}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    foreach tap $taps {
+      lassign $tap net x y arrival
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$arrival + 20.0 > $target} {
+        set distance [expr {$distance + 1000 * $dbu}]
+      }
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $net]
+      }
+    }
+    set stages [feed_chain $iterm [lindex $nearest 1] $target $px $py $buffer_master "clkbuf_bank_$count" [list pin_arrival $iterm] 8]
+    incr count
+    utl::info FLW 856 [format "clock tree: %s/%s from %s through %d buffers at %.1f ps (target %.1f, the registers' mean %.1f less the partition's %.1f)" \
+      [$inst getName] $pin [[lindex $nearest 1] getName] $stages [pin_arrival $iterm] $target $mean $::env(PCE_BANK_INSERTION)]
+  }
 }
 detailed_placement
 estimate_parasitics -placement

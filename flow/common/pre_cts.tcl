@@ -7,7 +7,11 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set ::pce_detached {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match $::env(PCE_CTS_DETACH) [[$inst getMaster] getName]]} {
+  set detach 0
+  foreach pattern $::env(PCE_CTS_DETACH) {
+    set detach [expr {$detach || [string match $pattern [[$inst getMaster] getName]]}]
+  }
+  if {![[$inst getMaster] isBlock] || !$detach} {
     continue
   }
   foreach iterm [$inst getITerms] {

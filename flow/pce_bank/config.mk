@@ -65,11 +65,10 @@ export PCE_CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export PCE_CTS_GATE = ICGx1_ASAP7_75t_R ICGx4_ASAP7_75t_R 16
 # levels balanced across the clock gates, whose branches the builder otherwise leaves up to 100 ps apart
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
-# leaves and registers further than 25 ps from the mean are balanced, leaves over 15 um from their
-# registers are moved to them, and late leaves are fed through added buffers
+# leaves over 15 um from their registers are moved to them, and registers later than the mean by
+# more than 25 ps move to a leaf within 15 um
 export PCE_CTS_LATE_LIMIT = 25
 export PCE_CTS_LEAF_REACH = 15
-export PCE_CTS_FEED_BUFFER = BUFx12f_ASAP7_75t_L
 # Hold repair keeps 30 ps of setup, because the kit's delay cells that it uses take two to three
 # times longer at SS than at FF, and the request inputs lost 80 ps of setup to them after routing.
 export HOLD_SLACK_MARGIN = 20
