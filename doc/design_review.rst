@@ -5,7 +5,8 @@ The architecture was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Rows DR-1 to DR-10 are the findings of
 that review and rows R2-1 to R2-5 those of a second round. Rows FR-1 to FR-4
 come from the review of the top's floorplan change after the first routed
-top, and RC-1 from the review of the rule cache's stored form. Every finding
+top, RC-1 from the review of the rule cache's stored form, and BI-1 to BI-5
+from the review of the bucket index select in the lane. Every finding
 is fixed in the architecture and in Interface, and the last column says
 where a fix is not yet shown by a run. The last
 column names the testbench run or the flow run that covers each finding, and
@@ -235,3 +236,49 @@ commit cd86474.
        directed run with extreme masks, flushes and resets, and caught three
        broken copies.
      - Placed and flat timing of both cycles, not yet run on this RTL.
+   * - BI-1
+     - The pipeline model still checked the old schedule, the bank selected
+       at L2 and the index at L3. A drain that left a key in a lookup
+       register would let it take its bank under the old positions and its
+       index under the new ones, and the model would not see it.
+     - moderate
+     - The model marks keys in the lookup register at a position write,
+       selects the bank as a key loads and checks both selections at the
+       move from L1 to L2.
+     - ``make model`` on the new model (Protocol models).
+   * - BI-2
+     - The request copy cycle's row summed its figures without the 5% derate
+       and left out its worst path, the valid from the credit count and the
+       issue.
+     - minor
+     - The row holds the valid path (194.7 ps of logic) and the derate,
+       415 to 451 of 970 ps.
+     - Placed timing of the cycle, not yet run on this RTL.
+   * - BI-3
+     - The change adds a cycle with no budget row, from the FIFO head through
+       the bank select into the lookup register, 559.3 ps of logic with the
+       wire from the FIFO beside the key pins.
+     - minor
+     - A row of Timing budgets, 666 to 740 of 970 ps.
+     - Placed timing of the cycle, not yet run on this RTL.
+   * - BI-4
+     - Every lane now takes all 224 bucket-position bits, where each copy took
+       its own bank's 56, and each lane's index goes to all four copies. The
+       middle cut, the floorplan's limit, gains about 112 position nets and
+       32 index nets.
+     - moderate
+     - None yet. The floorplan's cut count is to be rerun on this RTL, which
+       also frees the copies' strips of 16,000 cells. Should the cut be worse,
+       a second set of position registers south of the cache, written with
+       the first, leaves only the write data crossing.
+     - Floorplan and placement of this RTL, not yet run.
+   * - BI-5
+     - Interface gave no outcome for a key in another lane's lookup stage, or
+       loading in the cycle a position write reaches its own, while the
+       change's argument rests on it.
+     - minor
+     - A row of Interface, Requests that meet: such a key completes under
+       the positions before the write, and the write waits for its result.
+     - The positions and config runs pass on this RTL (run
+       ``pimento_pce_synth_5``). No bench case holds a key in a lookup
+       register across a position write on purpose.

@@ -316,6 +316,12 @@ A key that arrives with no credit owed        Dropped, counted, no result.
 A position write while lookups are past the   The write waits until each
 lookup stage                                  has its result in its reorder
                                               buffer.
+A position write while another lane holds a   The key completes under the
+key in its lookup stage, or loads one in the  positions before the write,
+cycle the write reaches its own               and the write waits for its
+                                              result. The order of keys on
+                                              other lanes against the write
+                                              is otherwise free.
 ============================================  ==============================
 
 Latency

@@ -64,13 +64,16 @@ Pipeline model
 ================================  ============================================
 Stage or table                    Contents in the model
 ================================  ============================================
-lookup register (L1)              key, reorder slot, a reserved write-queue
-                                  entry; a hit is decided from the entries held
-                                  before the edge
-miss register (L2)                key and bank, the bank selected with the
-                                  positions before the edge
-lane request register (L3)        key and bucket index, loaded while a credit
-                                  for the bank is held; one cycle per request
+lookup register (L1)              key, bank, reorder slot, a reserved
+                                  write-queue entry; the bank selected with the
+                                  positions before the edge at which it loads,
+                                  a hit decided from the entries held before
+                                  the edge
+miss register (L2)                key, bank and bucket index, the index
+                                  selected with the positions before the edge
+lane request register (L3)        key, bank and bucket index, loaded while a
+                                  credit for the bank is held; one cycle per
+                                  request
 bank credits                      three per lane and bank, returned by a pulse
                                   after each grant and counted one edge later
 request buffers and resolver      buffered requests are granted before arriving
@@ -147,9 +150,10 @@ yet, and an implementation that decides them otherwise is not covered by these
 runs.
 
 - A position write waits for every lookup that has passed the lookup stage,
-  not only for requests already sent to a bank. The bank of a miss is selected
-  at L2 and its bucket index at L3, so a key between the two registers would
-  otherwise mix two mappings.
+  not only for requests already sent to a bank, and for every lookup register
+  to empty. The bank of a miss is selected as its key loads into L1 and its
+  bucket index at L2, so a key in a lookup register would otherwise mix two
+  mappings.
 - The stop of a position write holds only the lookup registers. If it also
   held the lane request registers, a miss waiting at L2 could never drain and
   the position write would wait for ever.
@@ -175,16 +179,16 @@ Runs and results
 in one run, with result-port stalls. Run once outside ``make model``, with two
 verifier threads, it explored 1,946,716 states and fired 5,900,985 rules in 365
 seconds with no error. That is past the limit, so ``make model`` runs it in
-three parts. The figures below are from one run of ``make model`` with two
-verifier threads.
+three parts. The figures below are from one run of ``make model`` with one
+verifier thread, on the model with the bank selected as a key loads into L1.
 
 =====================  ==========================  =========  ==========  ======
 Run                    Settings                    States     Rules       s
 =====================  ==========================  =========  ==========  ======
-messages               as written                  3,358,943  17,531,330  138
-pipeline_lookups       no configuration packets    82,302     270,163     19
-pipeline_writes        one rule write              487,836    1,456,031   109
-pipeline_positions     one position write          667,126    2,042,810   130
+messages               as written                  3,358,943  17,531,330  192
+pipeline_lookups       no configuration packets    82,302     270,163     20
+pipeline_writes        one rule write              487,836    1,456,031   122
+pipeline_positions     one position write          667,126    2,042,810   177
 =====================  ==========================  =========  ==========  ======
 
 All four end with no error and prove the liveness property. Each broken
@@ -193,9 +197,19 @@ variant below must stop with its error, and did.
 =========================  ===============================  ==================
 Run                        Change                           Error
 =========================  ===============================  ==================
-messages_drain_issued,     the drain waits only for         bank and bucket
-pipeline_drain_issued      requests sent to a bank          selected under two
+messages_drain_issued      the drain waits only for         bank and bucket
+                           requests sent to a bank          selected under two
                                                             mappings
+pipeline_drain_issued      the drain waits only for         no rule under an
+                           requests sent to a bank          old mapping is
+                                                            cached
+pipeline_drain_lookups     the drain does not wait for the  no rule under an
+                           other lanes' lookup registers    old mapping is
+                                                            cached
+pipeline_drain_mixed       the drain waits for nothing,     bank and bucket
+                           with three reorder slots, one    selected under two
+                           credit per lane and bank and no  mappings
+                           rule cached
 messages_drain_lanes,      the drain does not wait for      no rule under an
 pipeline_drain_lanes       requests sent to a bank          old mapping is
                                                             cached
@@ -230,17 +244,27 @@ What the models leave out
   than two requests out, so the third credit is never used in either model.
 - The output stage is one register instead of a skid pair, and the cache has
   two entries instead of four.
+- With two reorder slots and three credits, a lane never holds a miss in L2
+  for want of a credit, so no passing run holds a key in a lookup register
+  behind a stalled miss while a position write is applied. Only the broken
+  ``pipeline_drain_mixed`` reaches that case, with three slots and one credit.
+  The passing run with three slots and one credit explored 3.26 million states
+  in 250 seconds without ending, and was cut.
 
 Counterexamples and their tests
 -------------------------------
 
 The position-write counterexamples show the sequence that the *Interface*
 specification (section Configuration packets) now requires. In
-``pipeline_drain_issued`` a lane 1 lookup and the position write load their
-lookup registers at the same edge. The key misses and enters L2 with its bank
-selected under the old positions at the edge at which the position write,
-seeing no request out, is applied. At the next edge L3 computes its bucket
-index under the new positions. In ``pipeline_drain_lanes`` a lane 0 miss is
+``pipeline_drain_issued`` a lane 1 lookup loads its lookup register with its
+bank one edge before the position write loads lane 0's. The key misses and
+holds its bank and bucket index, both under the old positions, in L2 when the
+position write, seeing no request out, is applied. The request then goes out
+under the old mapping, and its rule is inserted after the cache was cleared. ``pipeline_drain_lookups`` is the same sequence with the key one
+stage behind, in the lookup register when the write is applied. In
+``pipeline_drain_mixed`` a lane 1 key waits in its lookup register behind a
+miss that has no credit when the position write is applied, and takes its
+bucket index under the new positions. In ``pipeline_drain_lanes`` a lane 0 miss is
 in its bank when the position write behind it is applied, and its rule is
 inserted at the next edge, after the cache was cleared.
 

@@ -22,11 +22,16 @@ const
   POSITION_WRITES: 1;
 
   -- what a position write waits for: bit 0 the requests already sent to a
-  -- bank, bit 1 the keys between the lookup and the lane request registers
-  DRAIN: 3;
+  -- bank, bit 1 the keys in the miss registers, bit 2 the keys in the other
+  -- lanes' lookup registers
+  DRAIN: 7;
 
   -- 1 lets the stop of a position write also hold the lane request registers
   STOP_HOLDS_REQUESTS: 0;
+
+  -- 0 keeps every returned rule out of the cache, so that a drain fault shows
+  -- where a key takes its bank and bucket, not first in the cache
+  CACHE_RETURNS: 1;
 
   -- lane 0 starts nothing behind a configuration packet until its answer
   LANE0_WAIT: 1;
@@ -275,6 +280,7 @@ end;
 procedure mark_old_mapping();
 begin
   for i: lane_t do
+    mark_key_mapping(lane[i].lookup);
     mark_key_mapping(lane[i].miss);
     mark_key_mapping(lane[i].request);
   end;
@@ -332,16 +338,20 @@ begin
        & forall i: lane_t do !lane[i].request.valid end;
 end;
 
-function lanes_empty(): boolean;
+function misses_empty(): boolean;
 begin
-  return forall i: lane_t do
-           !lane[i].miss.valid & (i = 0 | !lane[i].lookup.valid)
-         end;
+  return forall i: lane_t do !lane[i].miss.valid end;
+end;
+
+function lookups_empty(): boolean;
+begin
+  return forall i: lane_t do i = 0 | !lane[i].lookup.valid end;
 end;
 
 function drained(): boolean;
 begin
-  return ((DRAIN & 1) = 0 | banks_empty()) & ((DRAIN & 2) = 0 | lanes_empty());
+  return ((DRAIN & 1) = 0 | banks_empty()) & ((DRAIN & 2) = 0 | misses_empty()) &
+         ((DRAIN & 4) = 0 | lookups_empty());
 end;
 
 function stopped(): boolean;
@@ -407,6 +417,7 @@ begin
   if i != 0 | offer = 1 then
     k.kind := LOOKUP;
     k.bank := (i = 0) ? 0 : offer - 1;
+    k.old_mapping := false;
     k.behind_write := i = 0 & write_open;
   elsif offer = 2 then
     k.kind := COMMIT;
@@ -593,7 +604,7 @@ begin
   for b: bank_t do
     undefine target[b];
     if returned[b].valid then
-      if returned[b].kind = LOOKUP & returned[b].match & hit(b) & !invalidating then
+      if returned[b].kind = LOOKUP & returned[b].match & CACHE_RETURNS = 1 & hit(b) & !invalidating then
         target[b] := hit_entry(b);
         claimed[target[b]] := true;
       end;
@@ -601,7 +612,7 @@ begin
   end;
   for b: bank_t do
     if returned[b].valid then
-      if returned[b].kind = LOOKUP & returned[b].match & isundefined(target[b]) then
+      if returned[b].kind = LOOKUP & returned[b].match & CACHE_RETURNS = 1 & isundefined(target[b]) then
         for p := ENTRIES-1 to 0 by -1 do
           if !claimed[lru[p]] then target[b] := lru[p]; end;
         end;
@@ -711,15 +722,12 @@ begin
   end;
 
   -- lane request register: one cycle per request, reloaded while a credit is
-  -- held, with the bucket index taken from the positions before this edge
+  -- held
   for j: lane_t do
     clear_key(lane[j].request);
     if lane[j].miss.valid & (STOP_HOLDS_REQUESTS = 0 | !stop) then
       k := lane[j].miss;
       if lane[j].credits[k.bank] > 0 then
-        if k.kind = LOOKUP then
-          assert !k.old_mapping "bank and bucket selected under two mappings";
-        end;
         lane[j].request := k;
         lane[j].credits[k.bank] := lane[j].credits[k.bank] - 1;
         clear_key(lane[j].miss);
@@ -732,22 +740,23 @@ begin
     end;
   end;
 
-  -- lookup register to miss register, the bank selected with the positions
-  -- before this edge
+  -- lookup register to miss register, the bucket index selected with the
+  -- positions before this edge and the bank with those before the key loaded
   for j: lane_t do
     if lane[j].lookup.valid & !lane[j].miss.valid then
       k := lane[j].lookup;
       if k.kind != POSITION then
-        if k.kind = LOOKUP then k.old_mapping := false; end;
+        if k.kind = LOOKUP then
+          assert !k.old_mapping "bank and bucket selected under two mappings";
+        end;
         lane[j].miss := k;
         clear_key(lane[j].lookup);
       end;
     end;
   end;
 
-  if apply then mark_old_mapping(); end;
-
-  -- parser to the lookup register, with a slot and a write queue entry
+  -- parser to the lookup register, with a slot and a write queue entry and the
+  -- bank selected with the positions before this edge
   for j: lane_t do
     if load[j] then
       assert !lane[j].lookup.valid "lookup register taken twice";
@@ -755,6 +764,8 @@ begin
   end;
   if load[0] then accept(0, offer0); end;
   if load[1] then accept(1, offer1); end;
+
+  if apply then mark_old_mapping(); end;
 end;
 end;
 

@@ -36,10 +36,18 @@ model_expect_pipeline_positions :=
 
 model_source_pipeline_drain_issued := pce_pipeline
 model_constants_pipeline_drain_issued := COMMITS=0 DRAIN=1
-model_expect_pipeline_drain_issued := bank and bucket selected under two mappings
+model_expect_pipeline_drain_issued := no rule under an old mapping is cached
+
+model_source_pipeline_drain_lookups := pce_pipeline
+model_constants_pipeline_drain_lookups := COMMITS=0 DRAIN=3
+model_expect_pipeline_drain_lookups := no rule under an old mapping is cached
+
+model_source_pipeline_drain_mixed := pce_pipeline
+model_constants_pipeline_drain_mixed := COMMITS=0 DRAIN=0 CACHE_RETURNS=0 SLOTS=3 QUEUE_DEPTH=3 BUFFER_DEPTH=1
+model_expect_pipeline_drain_mixed := bank and bucket selected under two mappings
 
 model_source_pipeline_drain_lanes := pce_pipeline
-model_constants_pipeline_drain_lanes := COMMITS=0 DRAIN=2
+model_constants_pipeline_drain_lanes := COMMITS=0 DRAIN=6
 model_expect_pipeline_drain_lanes := no rule under an old mapping is cached
 
 model_source_pipeline_stop_holds := pce_pipeline
@@ -60,7 +68,8 @@ model_expect_pipeline_wait_bound := request waits for more grants than the inter
 
 MODEL_RUNS := messages pipeline_lookups pipeline_writes pipeline_positions \
   messages_drain_issued messages_drain_lanes pipeline_drain_issued \
-  pipeline_drain_lanes pipeline_stop_holds pipeline_lane0_free \
+  pipeline_drain_lookups pipeline_drain_mixed pipeline_drain_lanes pipeline_stop_holds \
+  pipeline_lane0_free \
   pipeline_no_invalidate pipeline_wait_bound
 
 model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.result)
