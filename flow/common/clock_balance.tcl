@@ -27,9 +27,15 @@ proc sink_arrival {iterm} {
 
 # The builder's buffers land in the channels between the macros, and a leaf can end up 40 um
 # from its registers across a macro, which breaks the clock slew limit. Each leaf buffer is
-# moved to the median of its registers and legalized there.
+# moved to the median of its registers and legalized there, and the builder's dummy loads on
+# the leaf (buffers or inverters with no output net) move with it.
+proc is_dummy_load {inst} {
+  set output [$inst findITerm Y]
+  return [expr {[regexp {^(BUF|CLKBUF|INV|CKINV)} [[$inst getMaster] getName]] && ($output == "NULL" || [$output getNet] == "NULL")}]
+}
+
 proc is_tree_buffer {inst} {
-  return [regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]
+  return [expr {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]] && ![is_dummy_load $inst]}]
 }
 
 proc leaf_nets {block} {
@@ -68,11 +74,16 @@ set placed 0
 foreach net [leaf_nets $block] {
   set xs {}
   set ys {}
+  set dummies {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
         set xs {}
         break
+      }
+      if {[is_dummy_load [$iterm getInst]]} {
+        lappend dummies [$iterm getInst]
+        continue
       }
       set box [[$iterm getInst] getBBox]
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -87,8 +98,10 @@ foreach net [leaf_nets $block] {
   set mx [median $xs]
   set my [median $ys]
   if {abs($mx - $x) + abs($my - $y) > $reach} {
-    $buffer setLocation $mx $my
-    $buffer setPlacementStatus PLACED
+    foreach inst [concat [list $buffer] $dummies] {
+      $inst setLocation $mx $my
+      $inst setPlacementStatus PLACED
+    }
     incr placed
   }
 }

@@ -205,7 +205,16 @@ foreach entry $::pce_detached {
 # Each partition's clock pin is fed from the ungated tap nearest it that is early enough, through
 # buffers, so that the partition's registers, at its own mean insertion (its clock report at the
 # same corner), land on the mean of this level's registers.
-if {[info exists ::env(PCE_BANK_INSERTION)] && $::env(PCE_BANK_INSERTION) ne ""} {
+set banks {}
+foreach entry $::pce_detached {
+  if {[[[lindex $entry 0] getMaster] getName] eq "pce_bank"} {
+    lappend banks $entry
+  }
+}
+if {[llength $banks] && (![info exists ::env(PCE_BANK_INSERTION)] || $::env(PCE_BANK_INSERTION) eq "")} {
+  utl::error FLW 857 "clock tree: [llength $banks] partition clock pins detached, but no partition insertion given"
+}
+if {[llength $banks]} {
   set sum 0.0
   set registers 0
   foreach inst [$block getInsts] {
@@ -221,11 +230,8 @@ if {[info exists ::env(PCE_BANK_INSERTION)] && $::env(PCE_BANK_INSERTION) ne ""}
   }
   set mean [expr {$sum / $registers}]
   set target [expr {$mean - $::env(PCE_BANK_INSERTION)}]
-  foreach entry $::pce_detached {
+  foreach entry $banks {
     lassign $entry inst pin old
-    if {[[$inst getMaster] getName] ne "pce_bank"} {
-      continue
-    }
     set iterm [$inst findITerm $pin]
     set box [$iterm getBBox]
     set px [expr {[[$inst getBBox] xMin] - 3 * $dbu}]

@@ -72,14 +72,19 @@ export PCE_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export PCE_SCAN_BANKS = u_bank0 u_bank1 u_bank2 u_bank3
 
 # clock tree and repair
-# the register files join the register tree after it is built, the partitions stay on the
-# builder's macro tree, which counts their own insertion delay from their views
+# The register files and the partitions join the register tree after it is built. Each
+# partition's clock pin is fed where the top's mean less the partition's own insertion falls
+# (PCE_BANK_INSERTION, from its clock report, set by the top-cts target).
 export PRE_CTS_TCL = $(PCE_COMMON)/pre_cts.tcl
-export PCE_CTS_DETACH = fakeregfile*
+export PCE_CTS_DETACH = fakeregfile* pce_bank
 export PCE_CTS_MACRO_LEAD = 30
 export PCE_CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 # no non-default rule on the tree: global routing otherwise strips it net by net in the spine and restarts its congestion iterations each time
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr none
+# leaves over 15 um from their registers move to them, and registers later than the mean by
+# more than 25 ps move to a leaf within 15 um
+export PCE_CTS_LATE_LIMIT = 25
+export PCE_CTS_LEAF_REACH = 15
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PCE_COMMON)/post_cts.tcl

@@ -47,7 +47,7 @@ top-place-repair:
 		PCE_STAGE=3_6_place_repair_timing
 
 top-cts:
-	$(TOP_FLOW) cts
+	$(TOP_FLOW) cts PCE_BANK_INSERTION=$(call bank_insertion,slow)
 
 # global routing keeps its overflow for detailed routing (flow/common/global_route_congested.tcl),
 # which takes most of the top's time and gets more threads
