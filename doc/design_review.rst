@@ -106,8 +106,10 @@ commit cd86474.
        a stated delay, and a key that arrives with no credit owed is dropped
        and counted.
      - Bench reset run, in mid-traffic with the parser released one cycle
-       early and one cycle late, and an access right after the first credit
-       (passes).
+       early, with ``rst_n``, one cycle late and four cycles late, an access
+       right after the first credit, and resets that fall while the banks
+       send their initial credits, each followed by every lane at full rate
+       into its own bank (passes).
    * - DR-9
      - The reset synchronizer and reset registers are scan flops. After shift
        they hold shift data, and ``key_credit`` and ``res_valid`` toggle during

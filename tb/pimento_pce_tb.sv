@@ -129,6 +129,7 @@ module pimento_pce_tb;
     int drop_request[4] = '{0, 0, 0, 0};
     bit parser_in_reset = 1'b1;
     bit ignore_keys = 1'b0;
+    bit reset_keys = 1'b0;
     bit skip_one_cycle = 1'b0;
 
     // requests applied at the falling edge
@@ -152,6 +153,7 @@ module pimento_pce_tb;
     int first_credit_cycle[4] = '{-1, -1, -1, -1};
     int credit_run[4] = '{0, 0, 0, 0};
     int first_send_cycle[4] = '{-1, -1, -1, -1};
+    int first_result_cycle[4] = '{-1, -1, -1, -1};
     int credit_bursts_seen = 0;
     int last_latency[4] = '{-1, -1, -1, -1};
     int last_credit_latency[4] = '{-1, -1, -1, -1};
@@ -557,6 +559,7 @@ module pimento_pce_tb;
             credit_watch[lane] = !(bist_expected || scan_expected) || breaking("bist_credit_watch");
             first_credit_cycle[lane] = -1;
             first_send_cycle[lane] = -1;
+            first_result_cycle[lane] = -1;
             credit_run[lane] = 0;
           end
         end
@@ -638,6 +641,8 @@ module pimento_pce_tb;
         end
         if (seen_valid[lane] && !previous_valid[lane] && expect_q[lane].size() > 0)
           last_latency[lane] = cycle - int'(expect_q[lane][0].accept_cycle);
+        if (seen_valid[lane] && !previous_valid[lane] && first_result_cycle[lane] < 0 && rst_n)
+          first_result_cycle[lane] = cycle;
         ready = ($urandom % 100) < ready_percent[lane];
         if (seen_valid[lane] && ready && (settled || expect_q[lane].size() > 0))
           take_result(lane, data);
@@ -679,7 +684,8 @@ module pimento_pce_tb;
         end else if (skip_one_cycle && credits[lane] > 0 && first_send_cycle[lane] < 0) begin
           skip_one_cycle = 1'b0;
         end
-        if (ignore_keys && ($urandom % 3) == 0) begin
+        // keys offered while rst_n is low, from the fourth edge after it fell, must be ignored
+        if ((ignore_keys || (reset_keys && !rst_n && since_fall >= 4)) && ($urandom % 3) == 0) begin
           key_valid[lane] = 1'b1;
           key_data[128*lane +: 128] = random128();
         end
@@ -930,6 +936,7 @@ module pimento_pce_tb;
 
   Environment env = new;
   real period_ns = 1.0;
+  int first_access_offset = -1;
 
   // clock
   initial begin
@@ -1713,51 +1720,162 @@ module pimento_pce_tb;
     settle("position drain case file");
   endtask
 
+  function automatic string released(int shift);
+    if (shift == 0)
+      return "with rst_n";
+    return $sformatf("%0d %s %s rst_n", shift < 0 ? -shift : shift, (shift == 1 || shift == -1) ? "cycle" : "cycles", shift < 0 ? "before" : "after");
+  endfunction
+
+  // first key of every lane after a reset: a miss to a bank of its own
+  task automatic first_misses(int turn);
+    int bank;
+    for (int lane = 0; lane < 4; lane++) begin
+      bank = (lane + turn) % 4;
+      if (env.breaking("first_bank") && lane == 3)
+        bank = (1 + turn) % 4;
+      env.send(lane, env.miss_key(bank));
+    end
+  endtask
+
+  // the banks leave reset together and sweep for 256 cycles before their credits, so the four
+  // first misses return in one cycle, as long after the first key_credit pulse as after any reset
+  task automatic check_first_access(string label);
+    int offset;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (env.first_credit_cycle[lane] < 0 || env.first_result_cycle[lane] < 0) begin
+        env.fail($sformatf("%s: lane %0d has no first credit or no first result after reset", label, lane));
+        return;
+      end
+      if (env.first_send_cycle[lane] != env.first_credit_cycle[lane] + 2)
+        env.fail($sformatf("%s: lane %0d first key sampled at edge %0d after reset, first allowed is %0d",
+                       label, lane, env.first_send_cycle[lane] - env.rise_cycle, env.first_credit_cycle[lane] + 2 - env.rise_cycle));
+      if (env.first_result_cycle[lane] != env.first_result_cycle[0])
+        env.fail($sformatf("%s: first misses to four banks rose at edges %0d %0d %0d %0d after reset, the banks leave reset together",
+                       label, env.first_result_cycle[0] - env.rise_cycle, env.first_result_cycle[1] - env.rise_cycle,
+                       env.first_result_cycle[2] - env.rise_cycle, env.first_result_cycle[3] - env.rise_cycle));
+    end
+    if (env.first_result_cycle[0] - env.rise_cycle < 256 + MISS_LATENCY - 4)
+      env.fail($sformatf("%s: a miss returned after edge %0d, before the banks' 256-cycle sweep could end",
+                     label, env.first_result_cycle[0] - env.rise_cycle));
+    offset = env.first_result_cycle[0] - env.first_credit_cycle[0];
+    if (first_access_offset < 0)
+      first_access_offset = env.breaking("first_offset") ? offset + 1 : offset;
+    else if (offset != first_access_offset)
+      env.fail($sformatf("%s: first misses returned %0d cycles after the first key_credit pulse, %0d after the first reset",
+                     label, offset, first_access_offset));
+    $display("%s: first credit at edge %0d, first keys at edge %0d, first misses returned after edge %0d",
+             label, env.first_credit_cycle[0] - env.rise_cycle, env.first_send_cycle[0] - env.rise_cycle,
+             env.first_result_cycle[0] - env.rise_cycle);
+  endtask
+
+  // three credits let one lane alone keep a bank busy, so each lane missing into a bank of its own
+  // takes one key per cycle, and a bank credit lost across a reset shows as a slower lane
+  task automatic full_rate(int turn, string label);
+    int start[4];
+    int counted[4];
+    for (int lane = 0; lane < 4; lane++)
+      for (int n = 0; n < 150; n++)
+        env.send(lane, env.miss_key((lane + turn) % 4));
+    if (env.breaking("full_rate"))
+      env.offer_percent[1] = 70;
+    tick(30);
+    start = env.accepted;
+    tick(100);
+    window(start, counted);
+    env.offer_percent[1] = 100;
+    drain(label);
+    for (int lane = 0; lane < 4; lane++)
+      if (counted[lane] < 99)
+        env.fail($sformatf("%s: lane %0d took %0d keys in 100 cycles missing alone into bank %0d, three bank credits give one a cycle",
+                       label, lane, counted[lane], (lane + turn) % 4));
+  endtask
+
   task automatic run_reset();
-    int shifts[3];
+    int shifts[4];
+    int lows[4];
+    int offsets[$];
     int outstanding;
+    string label;
     rule_t rule;
-    shifts[0] = -1;
-    shifts[1] = 1;
-    shifts[2] = 4;
+    rule_t kept[$];
+    logic [127:0] saved_value[4][WAYS];
+    logic [127:0] saved_mask[4][WAYS];
+    logic [63:0] payload;
+    shifts = '{-1, 0, 1, 4};
+    lows = '{20, 16, 20, 16};
+    env.watchdog_limit = 45000;
+    env.reset_keys = 1'b1;
     first_reset();
+    first_misses(0);
+    drain("first reset");
+    check_first_access("reset: first reset");
     for (int bank = 0; bank < 4; bank++)
       env.load_way(bank, 0, 2);
     drain("reset rules");
-    for (int n = 0; n < 3; n++) begin
+
+    // mid-traffic resets with keys, misses, results and cached rules in flight
+    for (int n = 0; n < 4; n++) begin
+      kept.delete();
+      foreach (env.live[m])
+        kept.push_back(env.live[m]);
       for (int lane = 0; lane < 4; lane++) begin
-        env.ready_percent[lane] = 70;
+        env.ready_percent[lane] = lane == n ? 0 : 70;
         for (int k = 0; k < 400; k++)
-          env.send(lane, env.mixed_key());
+          env.send(lane, ($urandom % 3) == 0 ? env.miss_key(n) : env.mixed_key());
       end
       tick(100 + $urandom % 60);
       env.credit_bursts_seen = 0;
-      reset_dut(shifts[n]);
+      reset_dut(shifts[n], lows[n]);
+      for (int lane = 0; lane < 4; lane++)
+        env.ready_percent[lane] = 100;
       if (env.breaking("late_access"))
         env.skip_one_cycle = 1'b1;
+      if (env.breaking("reset_keys"))
+        env.dropped[0] = 1;
+      first_misses(n);
       env.read_register(8);
-      for (int lane = 1; lane < 4; lane++)
-        env.send(lane, env.random_key());
-      for (int lane = 0; lane < 4; lane++)
+      for (int address = 16; address < 20; address++)
+        env.read_register(address);
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int k = 0; k < 4; k++)
+          env.send(lane, env.key_for(kept[$urandom % kept.size()]));
         for (int k = 0; k < 10; k++)
           env.send(lane, env.random_key());
-      drain("after reset", 1000);
-      for (int lane = 0; lane < 4; lane++) begin
-        env.ready_percent[lane] = 100;
-        if (env.first_send_cycle[lane] != env.first_credit_cycle[lane] + 2)
-          env.fail($sformatf("reset: lane %0d first key sampled at edge %0d after reset, first allowed is %0d",
-                         lane, env.first_send_cycle[lane] - env.rise_cycle, env.first_credit_cycle[lane] + 2 - env.rise_cycle));
       end
-      env.check_credit_bursts("reset", 4);
-      $display("reset: mid-traffic reset with the parser released %0d cycles %s rst_n, first credit at edge %0d, first key at edge %0d",
-               shifts[n] < 0 ? -shifts[n] : shifts[n], shifts[n] < 0 ? "before" : "after",
-               env.first_credit_cycle[0] - env.rise_cycle, env.first_send_cycle[0] - env.rise_cycle);
+      drain("after reset", 1000);
+      label = $sformatf("reset: mid-traffic, %0d cycles low, parser released %s", lows[n], released(shifts[n]));
+      check_first_access(label);
+      env.check_credit_bursts(label, 4);
       for (int bank = 0; bank < 4; bank++)
         env.load_way(bank, 0, 2);
       drain("rules again");
     end
 
+    // a bank's reset comes only from rst_n, so these resets of the whole design fall while the
+    // banks sweep or send their initial credits, with a miss of every lane waiting for them
+    offsets.push_back(9);
+    offsets.push_back(128);
+    for (int offset = 246; offset <= 270; offset++)
+      offsets.push_back(offset);
+    foreach (offsets[n]) begin
+      reset_dut(0, 16);
+      first_misses(n + 1);
+      tick(offsets[n]);
+      env.credit_bursts_seen = 0;
+      reset_dut(n % 2 == 0 ? -1 : 1, 16);
+      first_misses(n);
+      drain("after a reset in the sweep", 1000);
+      label = $sformatf("reset: rst_n fell %0d cycles after the previous rise, parser released %s", offsets[n] + 1, released(n % 2 == 0 ? -1 : 1));
+      check_first_access(label);
+      env.check_credit_bursts(label, 4);
+      full_rate(n, label);
+    end
+    $display("reset: %0d resets while the banks swept or sent their credits, every lane then kept its own bank busy", offsets.size());
+
     // keys with no credit owed
+    for (int bank = 0; bank < 4; bank++)
+      env.load_way(bank, 0, 2);
+    drain("rules for drops");
     for (int lane = 0; lane < 4; lane++) begin
       env.ready_percent[lane] = 0;
       for (int k = 0; k < 80; k++) begin
@@ -1782,17 +1900,57 @@ module pimento_pce_tb;
       env.read_register(address);
     drain("drop counters");
     $display("reset: keys sent with no credit owed were dropped, got no result and were counted");
-    reset_dut(0);
+
+    // positions, staged halves, stored rules and a rule write in flight at reset
+    kept.delete();
+    foreach (env.live[n])
+      kept.push_back(env.live[n]);
+    for (int bank = 0; bank < 4; bank++) begin
+      rule.bank = 2'(bank);
+      rule.bucket = 8'hA0 + 8'(bank);
+      rule.way = 3'(1 % WAYS);
+      rule.value = env.random128();
+      rule.mask = env.random128();
+      env.stage_rule(rule);
+    end
+    env.send(0, env.packet(OP_BANK_POSITIONS, 0, 0, 0, {50'd0, 7'd71, 7'd70}));
+    payload = '0;
+    for (int k = 0; k < 8; k++)
+      payload[7*k +: 7] = 7'(40 + 3 * k);
+    env.send(0, env.packet(OP_BUCKET_POSITIONS, 1, 0, 0, payload));
+    drain("state before reset");
+    saved_value = env.staged_value;
+    saved_mask = env.staged_mask;
+    env.send(0, env.packet(OP_COMMIT, 2, 8'hC3, 0, 64'h0000_0000_5EED_0001));
+    while (env.offer_q[0].size() > 0)
+      tick();
+    tick(2);
+    reset_dut(1, 16);
+    if (env.breaking("reset_staging")) begin
+      env.staged_value = saved_value;
+      env.staged_mask = saved_mask;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      env.send(0, env.packet(OP_COMMIT, bank, 8'hA0 + bank, 1 % WAYS, {32'd0, 32'hC0DE_0000 + 32'(bank)}));
+      env.read_rule(bank, 8'hA0 + bank, 1 % WAYS);
+    end
+    env.read_rule(2, 8'hC3, 0);
+    for (int address = 0; address <= 8; address++)
+      env.read_register(address);
     for (int address = 16; address < 20; address++)
       env.read_register(address);
-    env.read_register(8);
+    for (int lane = 0; lane < 4; lane++)
+      for (int n = 0; n < 8; n++)
+        env.send(lane, env.key_for(kept[$urandom % kept.size()]));
     settle("reset");
+    $display("reset: positions, staged halves, stored rules and a commit in flight were all cleared");
   endtask
 
   task automatic run_backpressure();
     int outstanding;
     int earlier[4];
     int streak[4];
+    int waiting[4];
     bit open[4];
     int waited;
     first_reset();
