@@ -2492,19 +2492,21 @@ module pimento_pce_tb;
     int bank_bit[2];
     first_reset();
 
-    // every key bit serves as each bucket position of every bank. A set of rules, one in bucket FF
-    // and one in bucket 00 of each bank, compares the eight key bits at one place in their groups
-    // of 16 (bits 16h + place), so the rules keep their buckets while those bits move among the
-    // bucket positions. The bank-select positions sit at another place in the key. Every lane
-    // looks every rule up at once, so that each lane's request reaches the bank, and the rules in
-    // bucket 00 are looked up twice, so that a key bit outside the positions is one at times.
+    // Every key bit serves as each bucket position of every bank. A set of rules, one in bucket FF
+    // and one in bucket 00 of each bank, compares eight key bits, one in each group of 16 and each
+    // at its own place in the group (bit 16h + (place + h) mod 16), so the rules keep their buckets
+    // while those bits move among the bucket positions. A select that reads a wrong group or a
+    // wrong place in a group then reads a bit that the rules leave free, which the keys fill at
+    // random. The bank-select positions sit at places of their own. Every lane looks every rule up
+    // at once, so that each lane's request reaches the bank, and the rules in bucket 00 are looked
+    // up twice, so that a free key bit is one at times.
     for (int place = 0; place < 16; place++) begin
       bank_bit[0] = 32 + (place + 8) % 16;
       bank_bit[1] = 48 + (place + 8) % 16;
       env.send(0, env.packet(OP_BANK_POSITIONS, 0, 0, 0, 64'({7'(bank_bit[1]), 7'(bank_bit[0])})));
       compared = '0;
       for (int group = 0; group < 8; group++)
-        compared[16 * group + place] = 1'b1;
+        compared[16 * group + (place + group) % 16] = 1'b1;
       for (int n = 0; n < 8; n++) begin
         rule.bank = 2'(n / 2);
         rule.bucket = (n % 2) ? 8'h00 : 8'hFF;
@@ -2525,10 +2527,12 @@ module pimento_pce_tb;
       for (int turn = 0; turn < 8; turn++) begin
         payload = '0;
         for (int k = 0; k < 8; k++)
-          payload[7*k +: 7] = 7'(16 * ((k + turn) % 8) + place);
+          payload[7*k +: 7] = 7'(16 * ((k + turn) % 8) + (place + (k + turn) % 8) % 16);
         for (int bank = 0; bank < 4; bank++)
           env.send(0, env.packet(OP_BUCKET_POSITIONS, bank, 0, 0, payload));
         drain("bucket positions");
+        if (env.breaking("positions_group"))
+          env.bucket_position[1][turn] = env.bucket_position[1][turn] ^ 7'h10;
         for (int lane = 0; lane < 4; lane++) begin
           for (int n = 0; n < 8; n++)
             env.send(lane, env.key_for(rules[n]));
