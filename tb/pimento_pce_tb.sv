@@ -1996,8 +1996,9 @@ module pimento_pce_tb;
     env.ready_percent[2] = 60;
     drain("mixed ready");
 
-    // every lane fills again, then res_ready stays high: the results of the full reorder buffer
-    // must leave one per cycle, most of them read from its macro
+    // every lane fills again, then res_ready stays high. The result of every key that has left
+    // the FIFO is waiting, and they must leave one per cycle, most of them read from the reorder
+    // macro. The keys still in the FIFO are the credits that the parser lacks.
     for (int lane = 0; lane < 4; lane++) begin
       env.ready_percent[lane] = 0;
       for (int n = 0; n < 80; n++)
@@ -2006,6 +2007,7 @@ module pimento_pce_tb;
     wait_stall("ready low again");
     for (int lane = 0; lane < 4; lane++) begin
       env.ready_percent[lane] = 100;
+      waiting[lane] = env.expect_q[lane].size() - (FIFO_DEPTH - env.credits[lane]);
       streak[lane] = 0;
       open[lane] = 1'b1;
     end
@@ -2013,6 +2015,8 @@ module pimento_pce_tb;
     while ((open[0] || open[1] || open[2] || open[3]) && waited < 200) begin
       earlier = env.results_taken;
       if (env.breaking("drain_gap") && streak[2] == 10)
+        env.ready_percent[2] = 0;
+      if (env.breaking("drain_late_gap") && streak[2] == REORDER_DEPTH + 2)
         env.ready_percent[2] = 0;
       tick();
       env.ready_percent[2] = 100;
@@ -2025,10 +2029,11 @@ module pimento_pce_tb;
       end
     end
     for (int lane = 0; lane < 4; lane++)
-      if (streak[lane] < REORDER_DEPTH)
-        env.fail($sformatf("backpressure: lane %0d gave %0d results in consecutive cycles after res_ready rose, a full reorder buffer gives at least %0d",
-                           lane, streak[lane], REORDER_DEPTH));
-    $display("backpressure: lanes gave %0d %0d %0d %0d results in consecutive cycles after res_ready rose", streak[0], streak[1], streak[2], streak[3]);
+      if (streak[lane] < waiting[lane] || waiting[lane] < REORDER_DEPTH)
+        env.fail($sformatf("backpressure: lane %0d gave %0d results in consecutive cycles after res_ready rose, %0d were waiting (at least the %0d reorder slots)",
+                           lane, streak[lane], waiting[lane], REORDER_DEPTH));
+    $display("backpressure: lanes gave %0d %0d %0d %0d results in consecutive cycles after res_ready rose, with %0d %0d %0d %0d waiting",
+             streak[0], streak[1], streak[2], streak[3], waiting[0], waiting[1], waiting[2], waiting[3]);
     settle("backpressure");
   endtask
 
