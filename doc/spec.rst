@@ -1028,6 +1028,79 @@ also from the top's segment into ``u_bank0`` and between consecutive banks.
 Each chain of the top ends on ``u_bank3``, so no chain ends on the first
 stage of the reset synchronizer.
 
+Testbench
+---------
+
+One self-checking testbench drives the top's ports and serves both levels.
+Its parser keeps the key credit link, its consumer takes results at a rate
+that each run sets, and every result is compared with a model of the rule
+table, the positions and the registers. A run is chosen with ``+test=NAME``.
+The partition is tested as the four banks inside the top, and its sign-off
+list leaves out the ``positions`` run, which exercises the top's request
+copies only. A bank's reset comes from ``rst_n`` alone, so the banks' resets
+are tested through ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it checks
+   * - ``smoke``
+     - Register reset values, a miss, a hit and a no match for each of
+       three rules on changing lanes, 400 mixed keys, and the ``smoke`` case
+       file after a reset.
+   * - ``workload``
+     - 64 rules, four lanes at full load with mixed keys, and the rate of the
+       first goal under Function.
+   * - ``peak``
+     - Every key hits, at 4,000 lookups per 1,000 cycles.
+   * - ``bank``
+     - One to four lanes missing into one bank at 1,000 lookups per 1,000
+       cycles, each lane's share of the grants, and a lone miss that waits
+       for at most three grants beside three busy lanes.
+   * - ``config``
+     - Every opcode, every value and mask bit, staging in every way, errors
+       2 and 3, packets on lanes 1 to 3, a rule changed and deleted under
+       traffic, position writes under traffic and behind misses, random
+       position sets, every key bit as each bank-select position, and the
+       three case files.
+   * - ``reset``
+     - Resets in mid-traffic, with keys in the FIFOs, misses queued at a busy
+       bank, results held by ``res_ready`` and rules in the cache, with
+       ``rst_n`` low for 16 and 20 cycles and the parser released a cycle
+       early, with ``rst_n``, a cycle late and four cycles late. Keys offered
+       while ``rst_n`` is low are ignored, and keys of the rules cached before
+       a reset find no match after it. After every reset each lane's first key
+       is sampled in the first cycle its credit allows and misses into a bank
+       of its own, and the four results rise together after the banks' sweep,
+       as long after the first ``key_credit`` pulse as after the first reset.
+       27 resets fall while the banks sweep or send their initial credits,
+       each followed by every lane missing into its own bank at one key per
+       cycle. Keys with no credit owed are dropped and counted, and a last
+       reset clears positions, staged halves, stored rules and a rule write
+       in flight.
+   * - ``backpressure``
+     - Random and stopped ``res_ready``, a stopped lane holding its FIFO and
+       reorder slots, and after a stop every waiting result leaving one per
+       cycle.
+   * - ``finish``
+     - One lane's misses to four banks granted in one cycle beside hits, and
+       misses to four banks under contention.
+   * - ``latency``
+     - Hit, miss, error and credit latencies, the LRU order and refreshes, a
+       hit beside a return, and a return beside an invalidation.
+   * - ``bist``
+     - The march's duration and fail flags, quiet outputs in ``bist`` and
+       with ``test_mode`` high, and functional use after a reset.
+   * - ``unwritten``
+     - Keys to unwritten buckets find no match, and four copies of one rule
+       each give their own word.
+   * - ``positions``
+     - Every key bit as each bucket position of every bank on every lane,
+       with rules whose compared bits lie in different groups and places, so
+       that a select of a wrong group or place reads a free key bit. Top only.
+
 Size
 ----
 
