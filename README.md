@@ -56,7 +56,7 @@ coverage and mutant figures are CI's).
 | specification, interface, review table | written (`doc/`), with the scan and BIST maps; the review table holds the floorplan change's findings FR-1 to FR-4 and the rule cache review's RC-1 |
 | protocol models | all runs pass and the eight broken variants fail as expected, on the RTL with the request copies |
 | RTL | complete at `WAYS` = 4; changed after the freeze for the request copies and the cache's stored form (see RTL freeze) |
-| bench | 12 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches; mutants caught: partition 27 of 30 and 19 of 20, top 29 of 30 and 18 of 20 |
+| bench | 12 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches; mutants caught: partition 27 of 30 and 19 of 20, top 29 of 30 and 18 of 20, and none of the seven survivors shows at the top's ports (run `bench_mutants_1`) |
 | `pce_bank` | routed clean, whole sign-off run: 24 checks pass, electrical (one slew pin) and clocks fail (run `pce_bank_route_3`) |
 | `pimento_pce` | synthesized with the request copies; new floorplan placed without them only; last routed database `pimento_pce_route_2` on the old RTL and floorplan |
 | netlist checks | scan shift, four-state reset, BIST of all 52 macros with a planted fault, and macro paths passed on both routed netlists of `pimento_pce_route_2` (run `netlist_checks_3`); not run on `pce_bank_route_3` |
