@@ -457,8 +457,10 @@ Input FIFO
    without losing rate, and absorb stalls of the lookup stage.
 
 Reorder buffer
-   32 slots for each lane. A slot is taken at L1 and freed when its result is
-   taken from the port, edges 2 to 12 for an uncontended miss. A request in
+   32 slots for each lane. A slot is taken at L1 and freed when the buffer
+   issues its result to the output stage, which holds up to six results of
+   the lane, so a lane whose port is stalled holds up to 38 results past its
+   FIFO. A request in
    the last entry of its lane's buffer can wait up to 11 grants at a busy
    bank, so such a miss holds its slot for about 22 cycles. Every key behind
    it holds a slot too, so 22 slots keep a lane at one key per cycle through
