@@ -54,7 +54,7 @@ coverage and mutant figures are CI's).
 | area | state |
 |---|---|
 | specification, interface, review table | written (`doc/`), with the scan and BIST maps; the review table holds the floorplan change's findings FR-1 to FR-4 and the rule cache review's RC-1 |
-| protocol models | all runs pass and the eight broken variants fail as expected, on the RTL with the request copies |
+| protocol models | all runs pass and the ten broken variants fail as expected, on the pipeline with the bank selected as a key loads into L1 |
 | RTL | complete at `WAYS` = 4; changed after the freeze for the request copies and the cache's stored form (see RTL freeze) |
 | bench | 12 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches; mutants caught: partition 27 of 30 and 19 of 20, top 29 of 30 and 18 of 20, and none of the seven survivors shows at the top's ports (run `bench_mutants_1`) |
 | `pce_bank` | routed clean, whole sign-off run: 24 checks pass, electrical (one slew pin) and clocks fail (run `pce_bank_route_3`) |
@@ -103,7 +103,7 @@ Open, with their figures and causes:
 | memory BIST | all 52 macros, under 6,000 cycles, pass or fail per macro | 2,567 cycles; a fault planted in one macro flags exactly its own bit | bench, `netlist_checks_3` |
 | macro paths | at most one cell at a macro input, none on read data | met by all 52 macros on both routed netlists | `netlist_checks_3` |
 | `pce_bank` size | 12,500 planned, at most 40,000; 12 macros | 12,622 cells at synthesis; 12 macros | `pce_bank_route_3` |
-| `pimento_pce` size | 55,000 planned, at most 110,000; 4 macros | 72,817 cells at synthesis (sign-off's size check passed at 72,160 before the output change); 4 macros | `pimento_pce_synth_4` |
+| `pimento_pce` size | 55,000 planned, at most 110,000; 4 macros | 56,686 cells at synthesis (sign-off's size check passed at 72,160 before the output and index changes); 4 macros | `pimento_pce_synth_5` |
 | partition utilization | 52% at the start | 52% in the floorplan, 56.6% routed; die 249.97 x 120.15 um (30,033 um2, goal 31,000) | `pce_bank_route_3` |
 | outline | near 1.6:1 (1.52 to 1.68), die at most 165,000 um2, channels at most 12 um | placed trial 328.37 x 502.47 um, 1.53, 164,998 um2, channels 2.97 and 11.61 um; last routed top 354.73 x 500.31 um (1.41) | `pimento_pce_floorplan_trial_4`, `pimento_pce_route_2` |
 | layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7 | `pce_bank_route_3`, `pimento_pce_route_2` |
@@ -127,6 +127,7 @@ made since, all at the top, and the partition's RTL is unchanged in logic:
 | 2313aa8, 8020a62 | request registers copied per bank, beside each bank's pin edge, each with its own bank's bucket index | flat timing of `pimento_pce_route_2`: the request path (DR-1) missed setup by 907.0 ps with the spine wire in its cycle; design review FR-3 |
 | 2b3219a | rule cache entries held in the compare's form, the location's bank one-hot | sign-off's RTL comparison of `pimento_pce_route_2` (1,238 registers, `runs/pimento_pce_route_2_rtl.rst`) and the cache's routing markers |
 | d4296e1 | the reorder buffers and the output stage talk one way per cycle: pushes east, a registered credit west, six results held per lane | the placed trial's worst path, the handshake to the output stage in the east column and back in one cycle (1,309.5 ps, run `pimento_pce_floorplan_trial_4`) |
+| 5f86c54 | each lane selects its target bank as the key loads into L1 and the bucket index from L1 to L2, so the request copies only register the index | the copies' 16 index selects (about 16,000 cells beside the banks) and their 547.2 ps in the cycle that also carries the spine wire (run `pimento_pce_synth_5`); reviewed as BI-1 to BI-5 |
 
 The bench passes unchanged on the new RTL, and a new run (`positions`) tests
 every bucket position of every bank's copy on every lane. The outline target
