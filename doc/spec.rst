@@ -994,7 +994,10 @@ way or reorder registers that launch and capture it, because an SRAM clocked
 apart from its registers upsets the 50 ps hold at its inputs. The tree is
 built for the registers alone, and each macro clock pin then gets a buffer of
 its own, fed from the ungated tree where its arrival is about 30 ps ahead of
-the mean arrival at the registers that launch into the macro.
+the mean arrival at the registers that launch into the macro. A bank's clock
+pin is also taken off the tree before it is built and fed afterwards, through
+buffers beside the bank's pin edge, at the top's register mean less the bank's
+own mean insertion from its clock report at SS.
 
 In the bank, the builder's tree is corrected before the macro buffers and
 hold repair. The builder places its buffers by its own geometry, and

@@ -54,3 +54,4 @@ pce_bank_route_3,pce_bank,signoff,16.5,0,8.4,0,0,3758.9,22140,e53e2fd
 pce_bank_route_4,pce_bank,global_route,-449.2,-154389.7,,0,,,,6822bba
 pimento_pce_synth_4,pimento_pce,synth,,,,,,10684.4,72817,d4296e1
 pimento_pce_synth_5,pimento_pce,synth,,,,,,8848.6,56686,5f86c54
+pimento_pce_cts_4,pimento_pce,cts_trial,,,,,,,,f506629

@@ -212,7 +212,7 @@ foreach entry $::pce_detached {
   }
 }
 if {[llength $banks] && (![info exists ::env(PCE_BANK_INSERTION)] || $::env(PCE_BANK_INSERTION) eq "")} {
-  utl::error FLW 857 "clock tree: [llength $banks] partition clock pins detached, but no partition insertion given"
+  utl::error FLW 863 "clock tree: [llength $banks] partition clock pins detached, but no partition insertion given"
 }
 if {[llength $banks]} {
   set sum 0.0
@@ -236,20 +236,43 @@ if {[llength $banks]} {
     set box [$iterm getBBox]
     set px [expr {[[$inst getBBox] xMin] - 3 * $dbu}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
+    # the three taps whose estimate, about 0.5 ps a micron of wire, comes nearest the target are
+    # each tried with one buffer, and the chain starts from the one that arrives nearest it
+    set ranked {}
     foreach tap $taps {
       lassign $tap net x y arrival
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
       if {$arrival + 20.0 > $target} {
-        set distance [expr {$distance + 1000 * $dbu}]
+        continue
       }
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $net]
+      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+      lappend ranked [list [expr {abs($arrival + 20.0 + 0.5 * $distance - $target)}] $net]
+    }
+    if {![llength $ranked]} {
+      utl::error FLW 864 "clock tree: no tap of the tree arrives before [format %.1f $target] ps for [$inst getName]"
+    }
+    set nearest ""
+    foreach tap [lrange [lsort -real -index 0 $ranked] 0 2] {
+      set net [lindex $tap 1]
+      set trial [odb::dbInst_create $block $buffer_master "clkbuf_bank_trial"]
+      [$trial findITerm A] connect $net
+      $trial setLocation $px $py
+      $trial setPlacementStatus PLACED
+      set trial_net [odb::dbNet_create $block "clknet_bank_trial"]
+      $trial_net setSigType CLOCK
+      [$trial findITerm Y] connect $trial_net
+      $iterm connect $trial_net
+      estimate_parasitics -placement
+      set error [expr {abs([pin_arrival $iterm] - $target)}]
+      $iterm disconnect
+      odb::dbInst_destroy $trial
+      odb::dbNet_destroy $trial_net
+      if {$nearest eq "" || $error < [lindex $nearest 0]} {
+        set nearest [list $error $net]
       }
     }
     set stages [feed_chain $iterm [lindex $nearest 1] $target $px $py $buffer_master "clkbuf_bank_$count" [list pin_arrival $iterm] 8]
     incr count
-    utl::info FLW 856 [format "clock tree: %s/%s from %s through %d buffers at %.1f ps (target %.1f, the registers' mean %.1f less the partition's %.1f)" \
+    utl::info FLW 865 [format "clock tree: %s/%s from %s through %d buffers at %.1f ps (target %.1f, the registers' mean %.1f less the partition's %.1f)" \
       [$inst getName] $pin [[lindex $nearest 1] getName] $stages [pin_arrival $iterm] $target $mean $::env(PCE_BANK_INSERTION)]
   }
 }
