@@ -26,38 +26,39 @@ Neither level is signed off. Every miss is listed in `signoff/pending`, and
 the figures below name the run that made them (rows of `runs/runs.csv`; bench,
 coverage and mutant figures are CI's).
 
-- `pce_bank` (run `pce_bank_route_3`, flow of commit e53e2fd) routes clean,
-  and its whole `signoff run` passes 24 checks. Setup (+16.5 ps), hold
-  (+8.4 ps) and the static drop (0.28% on each rail) are met. It fails on one
-  pin 0.1 ps over the slew limit, on 73.0 ps of port-register skew against
-  50, and on 240.3 ps of clock slew against 60 on the way channels' gated
-  branches, where the tree builder left one clock gate driving about 70
-  registers with no leaf buffer.
+- `pce_bank` (run `pce_bank_route_5`, flow of commit f506629) routes clean,
+  and its whole `signoff run` passes 25 checks, hold (+8.0 ps) and the static
+  drop (0.27% and 0.28%) among them. Moving each clock leaf buffer to its
+  registers took the clock slew from 240.3 ps on 45 pins to 81.2 ps on one
+  lockup latch (limit 60 at TT). It fails on setup, -25.2 ps at `ret_rule`
+  (7 outputs) and -7.3 ps on 3 request paths, where `pce_bank_route_3` had
+  +16.5 ps, on 79.5 ps of port-register skew against 50, on one pin 7.6 ps
+  over the data slew limit, and on `record`, since `runs/signoff.csv` still
+  holds `pce_bank_route_3`'s figures.
 - `pimento_pce` has new RTL and a new floorplan, neither yet routed. The
-  request registers are copied per bank beside each bank's pin edge, and the
-  rule cache holds its entries in the form that the compare reads, with the
-  bank of each location one-hot (commits 2313aa8 to 476a3dc, synthesis run
-  `pimento_pce_synth_3`: 72,160 cells), and the reorder buffers talk to the
-  output stage one way per cycle (commit d4296e1, run `pimento_pce_synth_4`:
-  72,817 cells). The floorplan script derives a die of
-  328.37 x 502.47 um (1.53:1, 164,998 um2) with a 65.23 um spine, and its
-  placed trial without the copies left setup at -376.5 ps and 30,796 global
-  routing overflow at the platform's reserve (run
-  `pimento_pce_floorplan_trial_4`). With the copies, global placement did not
-  converge (run `pimento_pce_floorplan_trial_5`). The last routed top is
-  still `pimento_pce_route_2` (RTL 9eaa374), whose whole run failed with 16
-  checks passing.
+  request registers are copied per bank beside each bank's pin edge, the
+  rule cache holds its entries in the form that the compare reads, the
+  reorder buffers talk to the output stage one way per cycle, and each lane
+  now selects its bucket index a cycle before the copies, which only
+  register it (commit 5f86c54, run `pimento_pce_synth_5`: 56,686 cells, from
+  72,817). The floorplan script derives a die of 328.37 x 502.47 um (1.53:1,
+  164,998 um2) with a 65.23 um spine. Its placed trials on the RTL before the
+  index change left 30,796 global routing overflow at the platform's reserve
+  without the copies (run `pimento_pce_floorplan_trial_4`), and global
+  placement did not converge with them (run `pimento_pce_floorplan_trial_5`).
+  The last routed top is still `pimento_pce_route_2` (RTL 9eaa374), whose
+  whole run failed with 16 checks passing.
 - The ECO stage (`make bank-eco`, `flow/common/eco.tcl`) repairs the routed
   database with extracted parasitics, but its reroute still takes up every
   net again, so `make signoff` leaves it out (run `pce_bank_eco_1`).
 
 | area | state |
 |---|---|
-| specification, interface, review table | written (`doc/`), with the scan and BIST maps; the review table holds the floorplan change's findings FR-1 to FR-4 and the rule cache review's RC-1 |
+| specification, interface, review table | written (`doc/`), with the scan and BIST maps; the review table holds the floorplan change's findings FR-1 to FR-4, the rule cache review's RC-1 and the bucket index review's BI-1 to BI-5 |
 | protocol models | all runs pass and the ten broken variants fail as expected, on the pipeline with the bank selected as a key loads into L1 |
 | RTL | complete at `WAYS` = 4; changed after the freeze for the request copies and the cache's stored form (see RTL freeze) |
 | bench | 12 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches; mutants caught: partition 27 of 30 and 19 of 20, top 29 of 30 and 18 of 20, and none of the seven survivors shows at the top's ports (run `bench_mutants_1`) |
-| `pce_bank` | routed clean, whole sign-off run: 24 checks pass, electrical (one slew pin) and clocks fail (run `pce_bank_route_3`) |
+| `pce_bank` | routed clean, whole sign-off run: 25 checks pass; slack (-25.2 ps), clocks (port skew 79.5 ps, clock slew 81.2 ps on one pin), electrical (one slew pin) and record fail (run `pce_bank_route_5`) |
 | `pimento_pce` | synthesized with the request copies; new floorplan placed without them only; last routed database `pimento_pce_route_2` on the old RTL and floorplan |
 | netlist checks | scan shift, four-state reset, BIST of all 52 macros with a planted fault, and macro paths passed on both routed netlists of `pimento_pce_route_2` (run `netlist_checks_3`); not run on `pce_bank_route_3` |
 | flat timing | last run on `pimento_pce_route_2`; fails (DR-1 setup -907.0 ps, DR-2 hold -111.2 ps) |
@@ -94,9 +95,9 @@ Open, with their figures and causes:
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` setup +16.5 ps at SS (func, bist); `pimento_pce` -917.4 ps (func), flat -917.4 ps | `pce_bank_route_3`, `pimento_pce_route_2` |
-| hold at FF | met with 10 ps uncertainty | `pce_bank` +8.4 ps; `pimento_pce` -104.7 ps; flat -133.1 ps at FF, -163.9 ps at SS | `pce_bank_route_3`, `pimento_pce_route_2` |
-| partition budgets | `req_*` arrive at 350 ps, `ret_*` leave with 350 ps | inside the bank met (setup +25.6 ps from `req_valid`, outputs +16.5 ps); flat: DR-1 setup -907.0 ps, DR-2 setup +10.8 ps, hold -111.2 ps before the request copies | `pce_bank_route_3`, `pimento_pce_route_2` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` setup -25.2 ps at SS (func, bist; +16.5 ps in `pce_bank_route_3`); `pimento_pce` -917.4 ps (func), flat -917.4 ps | `pce_bank_route_5`, `pimento_pce_route_2` |
+| hold at FF | met with 10 ps uncertainty | `pce_bank` +8.0 ps; `pimento_pce` -104.7 ps; flat -133.1 ps at FF, -163.9 ps at SS | `pce_bank_route_5`, `pimento_pce_route_2` |
+| partition budgets | `req_*` arrive at 350 ps, `ret_*` leave with 350 ps | inside the bank missed: -7.3 ps from `req_valid`, outputs -25.2 ps (met in `pce_bank_route_3`: +25.6 and +16.5 ps); flat: DR-1 setup -907.0 ps, DR-2 setup +10.8 ps, hold -111.2 ps before the request copies | `pce_bank_route_5`, `pimento_pce_route_2` |
 | lookups, four lanes, no locality | at least 2,400 per 1,000 cycles | 3,356 | bench, workload |
 | lookups, every key hits | at least 4,000 per 1,000 cycles | 4,000 | bench, peak |
 | one bank under conflict | at least 1,000 per 1,000 cycles | 1,000 (one, two, three and four lanes) | bench, bank |
@@ -104,14 +105,14 @@ Open, with their figures and causes:
 | macro paths | at most one cell at a macro input, none on read data | met by all 52 macros on both routed netlists | `netlist_checks_3` |
 | `pce_bank` size | 12,500 planned, at most 40,000; 12 macros | 12,622 cells at synthesis; 12 macros | `pce_bank_route_3` |
 | `pimento_pce` size | 55,000 planned, at most 110,000; 4 macros | 56,686 cells at synthesis (sign-off's size check passed at 72,160 before the output and index changes); 4 macros | `pimento_pce_synth_5` |
-| partition utilization | 52% at the start | 52% in the floorplan, 56.6% routed; die 249.97 x 120.15 um (30,033 um2, goal 31,000) | `pce_bank_route_3` |
+| partition utilization | 52% at the start | 52% in the floorplan, 56.5% routed; die 249.97 x 120.15 um (30,033 um2, goal 31,000) | `pce_bank_route_5` |
 | outline | near 1.6:1 (1.52 to 1.68), die at most 165,000 um2, channels at most 12 um | placed trial 328.37 x 502.47 um, 1.53, 164,998 um2, channels 2.97 and 11.61 um; last routed top 354.73 x 500.31 um (1.41) | `pimento_pce_floorplan_trial_4`, `pimento_pce_route_2` |
 | layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7 | `pce_bank_route_3`, `pimento_pce_route_2` |
 | SLVT | at most 28% of cells | `pce_bank` 10.3% (2,281 of 22,140); `pimento_pce` 0% | `pce_bank_route_3`, `pimento_pce_route_2` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.28% VDD, 0.28% VSS; `pimento_pce` 6.85% VDD, 7.22% VSS (over) | `pce_bank_route_3`, `pimento_pce_route_2` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.27% VDD, 0.28% VSS; `pimento_pce` 6.85% VDD, 7.22% VSS (over) | `pce_bank_route_5`, `pimento_pce_route_2` |
 | scan | four chains per level, lengths within 10% | `pce_bank` 1,217 and 1,218 flops with 28 lockup latches; top 8,245 and 8,249 flops a chain through chain k of each bank | `netlist_checks_3` |
 | four-state reset | no control output unknown after reset | passes on both routed netlists | `netlist_checks_3` |
-| clock tree | port registers within 50 ps of their mean, clock slew within 60 ps at TT, bank registers level with the top's | `pce_bank`: port registers 73.0 ps, clock slew 240.3 ps on 45 pins, register insertion 398.6 ps mean with 114.8 ps skew (SS, the flow's extraction); top: 776.5 ps mean, 242.9 ps skew, bank registers 101.2 to 168.7 ps ahead of the top's mean | `pce_bank_route_3`, `pimento_pce_route_2` |
+| clock tree | port registers within 50 ps of their mean, clock slew within 60 ps at TT, bank registers level with the top's | `pce_bank`: port registers 79.5 ps, clock slew 81.2 ps on one lockup latch (240.3 ps on 45 pins in `pce_bank_route_3`), register insertion 388.0 ps mean with 128.7 ps skew (SS, the flow's extraction); top: 776.5 ps mean, 242.9 ps skew, bank registers 101.2 to 168.7 ps ahead of the top's mean; on a placed trial, the new partition pin feed put the banks' registers -4.2 to +37.4 ps off the top's mean (`pimento_pce_cts_4`) | `pce_bank_route_5`, `pimento_pce_route_2` |
 
 ## RTL freeze
 
