@@ -76,9 +76,12 @@ Open, with their figures and causes:
   It is now one way per cycle, with a credit returned from a register
   (commit d4296e1, synthesis run `pimento_pce_synth_4`: 72,817 cells), and
   has not been placed.
-- The request copies' cycle holds the spine wire and the bucket index
-  select, 547.2 ps of logic before wire in the synthesized netlist, against
-  970 ps.
+- The request copies' cycle now holds the spine wire and 194.7 ps of logic
+  (the valid from the credit count), and the lane's new bank select and
+  bucket index cycles 559.3 and 606.5 ps before wire, in the synthesized
+  netlist (run `pimento_pce_synth_5`). The index change sends every bank's
+  bucket positions to every lane, which adds about 144 nets to the middle
+  cut (review finding BI-4); no floorplan has been run on it yet.
 - The top's grid and bumps are redesigned from the measured power (run
   `pimento_pce_grid_1`). The flow's own drop analysis, calibrated against
   sign-off's figures on `pimento_pce_route_2` (0.99 and 1.07), gives 0.93% on
