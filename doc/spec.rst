@@ -688,7 +688,7 @@ Top
      - 328.37 x 502.47 um (164,998 um2, 1.53:1), with 2.16 um from the core
        to each edge
    * - spine
-     - west, 65.23 um wide, full height
+     - west, 64.53 um wide, full height
    * - banks
      - 249.97 x 120.15 um, east of the spine, ``u_bank0`` at the north to
        ``u_bank3`` at the south, all in R0 with their pin edge on the spine
@@ -696,20 +696,22 @@ Top
      - 11.61 um between ``u_bank1`` and ``u_bank2``, 2.97 um between the
        other neighbors
    * - east column
-     - 8.86 um wide, the output stage over the middle 191.84 um
+     - 9.56 um wide, the output stage over the middle 191.84 um
    * - key pins and FIFOs
      - west edge, one lane over each half of an outer bank, lane 0 at the
        north end to lane 3 at the south end, each lane's FIFO in a
        22.57 x 57.92 um region beside its pins
    * - cache
-     - a band of 47.30 x 87.48 um from the west edge, centered on the
-       middle channel
+     - a band of 45.52 x 90.99 um from the west edge, centered on the
+       middle channel, a copy's width and a halo short of the banks
    * - lanes, reorder buffers, return registers, configuration
      - the spine beside ``u_bank1`` and ``u_bank2``, around the cache, with
        the reorder register files just north and south of the cache
    * - request copies
-     - a region 17.93 um wide along each bank's pin edge, the bank's full
-       height
+     - a region along each bank's pin edge, 17.93 um wide over the full
+       height of an outer bank, and 26.73 um wide beside an inner bank from
+       the cache band to the bank's far end (80.46 um), clear of the register
+       files
    * - ``clk``, ``rst_n``
      - middle of the west edge
    * - result pins
@@ -729,12 +731,22 @@ packets, and the configuration unit sits in the middle beside it. The
 reset synchronizer, the BIST controller and the scan ends take the free
 cells of the spine.
 
-The cache is given a band of its own at 50% fill, across the spine between
-the west edge and the request copies and no taller than its area needs, so
-that its compare stays together and is not spread along the spine. The regions of the FIFOs, the cache, the output
-stage and the request copies each hold their part's cells and no others.
-Buffers, lockup latches and clock cells added later belong to no region,
-so each region is cut into bands of 14 rows with 2 free rows between them.
+The cache is given a band of its own at 50% fill, across the spine from the
+west edge and no taller than its area needs, so that its compare stays
+together and is not spread along the spine. Between the band and the banks
+a column a copy's width wide is left free, and the copies beside the inner
+banks stop at the band. The return registers and the configuration unit,
+which read every returned rule, stand in that column beside the cache, and
+so do the buffers that repair adds on the cache's and the copies' nets.
+
+The regions of the FIFOs, the cache, the output stage and the request copies
+each hold their part's cells and no others in global placement. Each region
+is cut into bands of 14 rows with 2 free rows between them, where cells of no
+region that work with the part can stand among its cells. Timing-driven
+placement keeps none of its trial repairs, because its buffers belong to no
+region and could stand only in those free rows, and the fences are released
+before detailed placement, which then legalizes the repair buffers where
+they stand.
 
 The output stage's 212 wires leave the reorder buffers and cross in the
 middle channel, which is level with them. The output stage sits in the east
@@ -765,17 +777,17 @@ alone):
      - Value
      - From
    * - cells after the scan swap
-     - 12,127 um2
+     - 12,217 um2
      - FIFOs 515.0 each, request copies 848.2 each, cache 1,483.3, middle
-       parts 4,603.5, output stage 587.0
+       parts 4,641.4, output stage 639.0
    * - growth to the routed cells
      - 1.22
      - 9,354 to 11,425 um2 in ``pimento_pce_route_2``
    * - nets across the middle, at the cache's north and south edges
-     - 2,235 and 2,143
+     - 2,233 and 2,141
      - each net's parts, north or south of the middle
    * - nets through the cache (estimate)
-     - 3,972
+     - 3,970
      - all nets between the halves, half of those between a half and the
        middle parts, half of the cache's nets with three pins or more
    * - nets passing an inner bank
@@ -783,32 +795,37 @@ alone):
      - nets whose only pins in their half are on the outer bank
    * - middle channel
      - 11.61 um
-     - 212 output wires and the passing nets, within the 12 um limit
+     - 208 output wires and the passing nets, within the 12 um limit
    * - outer channels
      - 2.97 um
      - two row halos, 130 tracks
    * - spine for the worst cut
-     - 83.34 um
-     - (3,972 - 130) / 46.1
+     - 83.30 um
+     - (3,970 - 130) / 46.1
    * - spine for the middle parts
-     - 53.60 um
+     - 53.93 um
      - middle parts and cache x 1.22 at 0.55 over 251.91 um
    * - spine within the die goal
-     - 65.23 um
+     - 64.53 um
      - 165,000 um2 at a height of 502.47 um, less the banks, the east
        column and the margins
    * - east column
-     - 8.86 um
-     - 587.0 um2 x 1.22 at 0.55 over 191.84 um in bands, and the halo
+     - 9.56 um
+     - 639.0 um2 x 1.22 at 0.55 over 191.84 um in bands, and the halo
+   * - cache band
+     - 90.99 um
+     - 1,483.3 um2 x 1.22 at 0.50 in bands, across the spine less a halo
+       and an outer copy's width, 45.52 um
    * - request copies, FIFOs
      - 17.93 um, 22.57 um
      - each part x 1.22 at 0.55 in bands, over a bank's height or half of
        it less the halos
-   * - cache band
-     - 87.48 um
-     - 1,483.3 um2 x 1.22 at 0.50 in bands, across 47.30 um
+   * - request copies beside the inner banks
+     - 26.73 um
+     - the same over the bank's height less the cache band's overlap,
+       (90.99 - 11.61) / 2, that is 80.46 um
 
-The spine is the widest that the die goal allows, 18.1 um short of what the
+The spine is the widest that the die goal allows, 18.8 um short of what the
 estimate for the cut through the cache asks. The estimate counts more than
 placement gives: in the placed top before the request copies, 3,440 nets
 crossed the spine at the cache's middle against 3,007 tracks there, and

@@ -64,6 +64,12 @@ export SKIP_REPORT_METRICS = 1
 # pushed the lanes and reorder buffers 150 um apart. Timing-driven placement alone keeps them together.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven placement weights the nets but keeps none of its trial repairs. Kept, they added
+# 12,000 buffers of no region on the fenced parts' nets, which global placement could push only
+# into the free rows between bands, and it diverged (pimento_pce_floorplan_trial_6). Repair after
+# global placement adds them, and the fences are released before detailed placement.
+export GPL_KEEP_OVERFLOW = 0
+export PRE_DETAIL_PLACE_TCL = $(PCE_TOP)/release_fences.tcl
 export POST_GLOBAL_PLACE_TCL = $(PCE_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PCE_COMMON)/post_detail_place.tcl
 export PCE_SCAN_CHAINS = 4

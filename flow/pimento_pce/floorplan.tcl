@@ -186,15 +186,22 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margi
 set key_span [expr {$bank_height / 2 - 2 * $row_halo}]
 set fifo_width [round_up [expr {$growth * [dict get $area fifo0] / ($key_span * $density * $::band_share)}] $site_width]
 set copy_width [expr {abs([round_up [expr {$growth * [dict get $area copy0] / ($bank_height * $density * $::band_share)}] $site_width])}]
-set cache_width [expr {$spine - $copy_width}]
+
+# The cache's band stops a copy's width and a halo short of the banks, and the copies beside the
+# inner banks stop where the band begins. The column left between band and banks keeps room for
+# the cells that belong to no region (return registers, configuration, repair buffers), which
+# global placement could not fit into the band's free rows.
+set cache_width [expr {$spine - $row_halo - $copy_width}]
 set cache_height [round_up [expr {$growth * [dict get $area cache] / ($cache_width * $::env(PCE_CACHE_FILL) * $::band_share)}] $row_height]
+set copy_inner_height [expr {$bank_height - ($cache_height - $middle_channel) / 2}]
+set copy_inner_width [round_up [expr {$growth * [dict get $area copy1] / ($copy_inner_height * $density * $::band_share)}] $site_width]
 
 # kept in the database for the later steps
 foreach {name value} [list \
     spine $spine east $east middle_channel $middle_channel outer_channel $outer_channel \
     margin $margin bank_width $bank_width bank_height $bank_height stack_grid $stack_grid \
     key_span $key_span result_span $result_span fifo_width $fifo_width copy_width $copy_width \
-    cache_width $cache_width cache_height $cache_height strip $strip] {
+    copy_inner_width $copy_inner_width cache_width $cache_width cache_height $cache_height strip $strip] {
   odb::dbDoubleProperty_create $block pce_$name $value
 }
 
@@ -210,8 +217,8 @@ puts [format "floorplan: middle channel %.2f um (%d output wires, room for %.0f 
   $middle_channel $result_nets $hop_room $outer_channel]
 puts [format "floorplan: spine %.3f um (routing %.2f um, middle parts %.2f um over %.2f um, die goal and outline %.3f um)" \
   $spine $spine_route $spine_logic $middle_height $spine_limit]
-puts [format "floorplan: east column %.3f um (output stage over %.2f um), FIFOs %.3f x %.2f um, copies %.3f um wide, cache %.3f x %.2f um" \
-  $east $result_span $fifo_width $key_span $copy_width $cache_width $cache_height]
+puts [format "floorplan: east column %.3f um (output stage over %.2f um), FIFOs %.3f x %.2f um, copies %.3f um wide (inner %.3f x %.2f um), cache %.3f x %.2f um" \
+  $east $result_span $fifo_width $key_span $copy_width $copy_inner_width $copy_inner_height $cache_width $cache_height]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, %.0f um2, long side over short %.3f" \
   $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_height / $die_width}]]
 if {$spine < $spine_route} {

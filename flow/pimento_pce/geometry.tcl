@@ -3,7 +3,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 set ::floorplan {}
 foreach name {spine east middle_channel outer_channel margin bank_width bank_height stack_grid
-    key_span result_span fifo_width copy_width cache_width cache_height strip} {
+    key_span result_span fifo_width copy_width copy_inner_width cache_width cache_height strip} {
   dict set ::floorplan $name [[odb::dbDoubleProperty_find $block pce_$name] getValue]
 }
 
@@ -58,6 +58,22 @@ dict set ::floorplan cache_top $cache_top
 # nearest grid point at or below a coordinate, counted from the core's lower left corner
 proc snap_down {value origin grid} {
   return [expr {$origin + floor(($value - $origin) / $grid + 1e-6) * $grid}]
+}
+
+# Reorder register files in two columns back to back in the middle of the spine, lanes 0 and 1
+# just north of the cache band and lanes 2 and 3 just south of it, on the rows and M4 tracks.
+set register [[ord::get_db] findMaster fakeregfile_32x46]
+set row_site [[lindex [$block getRows] 0] getSite]
+dict with ::floorplan {
+  set register_width [expr {[$register getWidth] / double($dbu)}]
+  set register_height [expr {[$register getHeight] / double($dbu)}]
+  set register_centre [snap_down [expr {$core_left + $spine / 2}] $core_left [expr {[$row_site getWidth] / double($dbu)}]]
+  set register_west [snap_down [expr {$register_centre - $register_width}] $core_left [expr {[$row_site getWidth] / double($dbu)}]]
+  set register_north [expr {[snap_down [expr {$cache_top + $::env(MACRO_ROWS_HALO_Y)}] $core_bottom $stack_grid] + $stack_grid}]
+  set register_south [snap_down [expr {$cache_bottom - $::env(MACRO_ROWS_HALO_Y) - $register_height}] $core_bottom $stack_grid]
+}
+foreach name {register_width register_height register_centre register_west register_north register_south} {
+  dict set ::floorplan $name [set $name]
 }
 
 # Bumps: VDD columns alternate with VSS columns. The drop analysis draws a macro's current at

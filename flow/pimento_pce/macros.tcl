@@ -60,20 +60,10 @@ foreach inst [$block getInsts] {
     dict set register_files $lane $inst
   }
 }
-set master [[dict get $register_files 0] getMaster]
-set width [expr {[$master getWidth] / double($dbu)}]
-set height [expr {[$master getHeight] / double($dbu)}]
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set core_left [dict get $::floorplan core_left]
-set core_bottom [dict get $::floorplan core_bottom]
-set grid [dict get $::floorplan stack_grid]
-set halo $::env(MACRO_ROWS_HALO_Y)
-
-set centre [snap_down [expr {$core_left + [dict get $::floorplan spine] / 2}] $core_left $site_width]
-set west_x [snap_down [expr {$centre - $width}] $core_left $site_width]
-set north_y [expr {[snap_down [expr {[dict get $::floorplan cache_top] + $halo}] $core_bottom $grid] + $grid}]
-set south_y [snap_down [expr {[dict get $::floorplan cache_bottom] - $halo - $height}] $core_bottom $grid]
+set centre [dict get $::floorplan register_centre]
+set west_x [dict get $::floorplan register_west]
+set north_y [dict get $::floorplan register_north]
+set south_y [dict get $::floorplan register_south]
 dict for {lane inst} $register_files {
   set x [expr {$lane % 2 ? $centre : $west_x}]
   set y [expr {$lane < 2 ? $north_y : $south_y}]

@@ -4,14 +4,16 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set halo $::env(MACRO_ROWS_HALO_X)
 
-# Each region holds its part's cells and no other, in global and in detailed placement alike.
-# Buffers, lockup latches and clock cells added later join no group and must stand outside every
-# region, so each region is cut into bands of whole rows with free rows between them. Detailed
-# placement could not move such cells out of a solid region 63 um tall.
-proc fence {name members left bottom right top} {
+# Each region holds its part's cells and no other in global placement, and the fences are released
+# before detailed placement (flow/pimento_pce/release_fences.tcl). Each region is cut into bands
+# of whole rows with free rows between them, where cells of no region that work with the part,
+# such as the return registers beside the cache, can stand among its cells.
+proc fence {name members left bottom right top {clear {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core_left [[$block getCoreArea] xMin]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   set core_bottom [[$block getCoreArea] yMin]
@@ -19,7 +21,14 @@ proc fence {name members left bottom right top} {
   set limit [expr {round($top * $dbu)}]
   while {$y + $row <= $limit} {
     set band_top [expr {min($y + $::band_rows * $row, $core_bottom + ($limit - $core_bottom) / $row * $row)}]
-    odb::dbBox_create $region [expr {round($left * $dbu)}] $y [expr {round($right * $dbu)}] $band_top
+    set band_left [expr {round($left * $dbu)}]
+    foreach box $clear {
+      lassign [lmap value $box {expr {round($value * $dbu)}}] clear_left clear_bottom clear_right clear_top
+      if {$y < $clear_top && $band_top > $clear_bottom && $band_left < $clear_right} {
+        set band_left [expr {$core_left + int(ceil(($clear_right - $core_left) / double($site))) * $site}]
+      }
+    }
+    odb::dbBox_create $region $band_left $y [expr {round($right * $dbu)}] $band_top
     set y [expr {$band_top + $::gap_rows * $row}]
   }
   set group [odb::dbGroup_create $region $name]
@@ -43,13 +52,26 @@ dict with ::floorplan {
     fence fifo$lane [dict get $members fifo$lane] $core_left $bottom [expr {$core_left + $fifo_width}] [expr {$bottom + $key_span}]
   }
 
-  # request copies along their bank's pin edge
+  # request copies along their bank's pin edge, beside the inner banks only as far as the cache
+  # and clear of the register files
+  set clear {}
+  foreach y [list $register_north $register_south] {
+    lappend clear [list [expr {$register_west - $halo}] [expr {$y - $halo}] \
+      [expr {$register_centre + $register_width + $halo}] [expr {$y + $register_height + $halo}]]
+  }
   foreach bank {0 1 2 3} {
-    if {[dict exists $members copy$bank]} {
-      set bottom [dict get $::floorplan bank_y$bank]
-      fence copy$bank [dict get $members copy$bank] [expr {$spine_right - $halo - $copy_width}] $bottom \
-        [expr {$spine_right - $halo}] [expr {$bottom + $bank_height}]
+    set bottom [dict get $::floorplan bank_y$bank]
+    set top [expr {$bottom + $bank_height}]
+    set width $copy_width
+    if {$bank == 1} {
+      set bottom $cache_top
+      set width $copy_inner_width
+    } elseif {$bank == 2} {
+      set top $cache_bottom
+      set width $copy_inner_width
     }
+    fence copy$bank [dict get $members copy$bank] [expr {$spine_right - $halo - $width}] $bottom \
+      [expr {$spine_right - $halo}] $top $clear
   }
 
   fence cache [dict get $members cache] $core_left $cache_bottom [expr {$core_left + $cache_width}] $cache_top
