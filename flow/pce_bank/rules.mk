@@ -1,6 +1,7 @@
 BANK_WORK = $(abspath $(BUILD))/flow/pce_bank
 BANK_RESULTS = $(BANK_WORK)/results/asap7/pce_bank/base
 BANK_ABSTRACT = $(BANK_WORK)/abstract
+BANK_CORES ?= 8
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no
 # scan twin, and the flops are swapped to SDFH after synthesis.
@@ -10,7 +11,7 @@ BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/pce_bank/config.mk \
 	WORK_HOME=$(BANK_WORK) \
-	NUM_CORES=8 \
+	NUM_CORES=$(BANK_CORES) \
 	DONT_USE_CELLS='$(BANK_DONT_USE)'
 
 BANK_RUN = $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common
