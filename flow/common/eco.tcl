@@ -8,23 +8,11 @@ set ::clock_tree_built 1
 source $::env(PCE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-proc extract {stem} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$stem.spef
-  file delete $::env(DESIGN_NAME).totCap
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
-  }
+# Parasitics come from a session of their own (eco_extract.tcl), because extraction reorders
+# every net's wiring in the database it reads and drops the router's patches.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
-
-proc summary {label} {
-  utl::info FLW 880 [format "eco %s: setup %.1f ps, hold %.1f ps" $label [worst_slack -max] [worst_slack -min]]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
-
-extract 5_4_eco_before
-summary "before"
 
 # No repair may add a cell on a macro's read data or a second cell at a macro input, so the
 # macros' signal nets are left as they are.
@@ -121,9 +109,6 @@ detailed_route {*}$route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-extract 5_4_eco_after
-summary "after"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
