@@ -8,8 +8,14 @@ set ::clock_tree_built 1
 source $::env(PCE_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Each stage of the flow sets the cells kept out of use itself. Without this, repair_design took
+# an HB1xp67 delay cell as the buffer of a 60 um wire, at 335 ps of slew once routed.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Parasitics come from a session of their own (eco_extract.tcl), because extraction reorders
-# every net's wiring in the database it reads and drops the router's patches.
+# every net's wiring in the database it reads and drops the router's patches. Placement estimates
+# stand in for the nets that the repair adds or changes.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
@@ -46,6 +52,10 @@ foreach inst [$block getInsts] {
 # slew, capacitance and fanout first, then setup and hold. Hold keeps the margin that flat
 # timing takes from the partition's own paths, not the placement stages' wider one.
 repair_design_helper
+
+# No buffer is removed: the net that a removal merges stopped the incremental global route
+# (GRT-0265, a segment that is neither a line nor a via).
+set ::env(SKIP_BUFFER_REMOVAL) 1
 repair_timing_helper -setup
 if {[info exists ::env(PCE_ECO_HOLD_MARGIN)]} {
   set ::env(HOLD_SLACK_MARGIN) $::env(PCE_ECO_HOLD_MARGIN)
