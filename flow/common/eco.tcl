@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
 
 # port budgets count from the mean clock arrival of the built tree
 set ::clock_tree_built 1
@@ -37,16 +37,24 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 882 "eco: [llength $held] macro nets held"
 
-# The incremental global route starts from the route stage's guides. The detailed router still
-# takes up every net again (run pce_bank_eco_1), which keeps this stage out of make signoff.
+# incremental global route from the route stage's guides
 remove_fillers
 read_guides $::env(RESULTS_DIR)/route.guide
 global_route -start_incremental
 
-# cells as routed, to find what the repair changed
+# cells as routed (master, location, nets), to find what the repair changed
+proc cell_state {inst} {
+  set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend state [expr {$net == "NULL" ? "" : [$net getName]}]
+  }
+  return $state
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # slew, capacitance and fanout first, then setup and hold. Hold keeps the margin that flat
@@ -81,19 +89,43 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
-# nets whose pins were added, resized or moved lose their wires and are routed again
-set touched [dict create]
+# Nets on a cell that was added, removed, resized or moved lose their wires and are routed again,
+# as do the nets that a cell's pin left or joined. A removed buffer leaves its merged net behind,
+# so the nets a cell had count too.
+set names {}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  set now [cell_state $inst]
+  if {![dict exists $before $name]} {
+    lappend names {*}[lrange $now 3 end]
+    lappend changed $inst
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set was [dict get $before $name]
+  if {[lrange $was 0 2] ne [lrange $now 0 2]} {
+    lappend names {*}[lrange $was 3 end] {*}[lrange $now 3 end]
+    lappend changed $inst
+    continue
+  }
+  foreach old [lrange $was 3 end] new [lrange $now 3 end] {
+    if {$old ne $new} {
+      lappend names $old $new
     }
+  }
+}
+set removed 0
+dict for {name was} $before {
+  if {[$block findInst $name] == "NULL"} {
+    incr removed
+    lappend names {*}[lrange $was 3 end]
+  }
+}
+set touched [dict create]
+foreach name [lsort -unique $names] {
+  set net [expr {$name eq "" ? "NULL" : [$block findNet $name]}]
+  if {$net != "NULL" && ![$net isSpecial]} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
@@ -102,20 +134,183 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-set removed 0
-dict for {name entry} $before {
-  if {[$block findInst $name] == "NULL"} {
-    incr removed
-  }
-}
 utl::info FLW 881 "eco: [expr {[llength [$block getInsts]] - [dict size $before] + $removed}] cells added, $removed removed, [dict size $touched] nets rerouted"
 
 global_route -end_incremental
+
+# changed cells, 0.1 um wider, binned by 2 um
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round(0.1 * $dbu)}]
+set bin [expr {2 * $dbu}]
+set near [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  lassign $area x1 y1 x2 y2
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      dict lappend near $bx,$by $area
+    }
+  }
+}
+
+# The detailed router loads every wired net into each of its tiles and checks it, which made the
+# first pass as long as routing the block afresh (33 min at 4 threads). The nets that keep their
+# wires are therefore handed to it as fixed special wiring, and their own wires are detached and
+# put back after it. A net with wiring on M1 or M2 beside a changed cell is routed again instead,
+# because fixed wiring there can block the access to the cell's pins.
+foreach layer [$tech getLayers] {
+  set layer_of([$layer getId]) $layer
+}
+set path_itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set frozen {}
+set released 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire == "NULL"} {
+    continue
+  }
+
+  # wire segments and vias, then the patches, which the path iterator leaves out
+  set shapes {}
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via == "NULL"} {
+          set via [$shape getVia]
+        }
+        set level [[$via getBottomLayer] getRoutingLevel]
+        lappend shapes [list $via $level $box [$shape getViaXY]]
+      } else {
+        set layer [$shape getTechLayer]
+        lappend shapes [list $layer [$layer getRoutingLevel] $box {}]
+      }
+    }
+  }
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    switch [expr {[$wire getOpcode $i] & 0x1f}] {
+      0 {
+        set layer $layer_of([$wire getData $i])
+      }
+      4 {
+        set x [$wire getData $i]
+      }
+      5 {
+        set y [$wire getData $i]
+      }
+      14 {
+        set box {}
+        foreach k {0 1 2 3} origin [list $x $y $x $y] {
+          lappend box [expr {$origin + [$wire getData [expr {$i + $k}]]}]
+        }
+        lappend shapes [list $layer [$layer getRoutingLevel] $box {}]
+      }
+    }
+  }
+
+  set release 0
+  foreach entry $shapes {
+    lassign $entry object level box origin
+    set top [expr {[llength $origin] > 0 ? $level + 1 : $level}]
+    if {$top > 2} {
+      continue
+    }
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin && !$release} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin && !$release} {incr by} {
+        if {![dict exists $near $bx,$by]} {
+          continue
+        }
+        foreach area [dict get $near $bx,$by] {
+          lassign $area ax1 ay1 ax2 ay2
+          if {$x1 <= $ax2 && $x2 >= $ax1 && $y1 <= $ay2 && $y2 >= $ay1} {
+            set release 1
+            break
+          }
+        }
+      }
+    }
+    if {$release} {
+      break
+    }
+  }
+  if {$release} {
+    odb::dbWire_destroy $wire
+    incr released
+    continue
+  }
+
+  # Boxes of any shape type but NONE keep their exact size in the router.
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach entry $shapes {
+    lassign $entry object level box origin
+    if {[llength $origin] > 0} {
+      odb::dbSBox_create $swire $object {*}$origin STRIPE
+    } else {
+      odb::dbSBox_create $swire $object {*}$box STRIPE
+    }
+  }
+  $wire detach
+  $net setSpecial
+
+  # held nets lose their guides, so that track assignment leaves them alone
+  $net clearGuides
+  lappend frozen $net $wire
+}
+utl::info FLW 883 "eco: [expr {[llength $frozen] / 2}] nets held as fixed wiring, $released beside changed cells routed again"
+
+set unguided {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  utl::error FLW 884 "eco: [llength $unguided] unwired nets without guides, first [lindex $unguided 0]"
+}
+
+# The pin access of the route stage is cleared, so that the router computes it afresh for every
+# cell. New and resized cells have no index into it, and the router crashed writing such a mixed
+# set back at the end of its run (dbITerm::setAccessPoint).
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  $inst setPinAccessIdx -1
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set k 0} {$k < [llength [$mpin getPinAccess]]} {incr k} {
+        $mpin clearPinAccess $k
+      }
+    }
+  }
+}
+foreach access [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
+if {[detailed_route_num_drvs] > 0} {
+  utl::error FLW 885 "eco: detailed routing ended with [detailed_route_num_drvs] violations"
+}
+
+foreach {net wire} $frozen {
+  $net destroySWires
+  $net clearSpecial
+  $wire attach $net
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -42,8 +42,7 @@ bank-route:
 	$(BANK_FLOW) route
 
 # Slew, setup and hold repair on the routed database, which rewrites 5_route.odb from the router's
-# 5_3_fillcell.odb. The parasitics before and after are extracted in sessions of their own. It stays
-# out of the signoff target, because its detailed route takes up every net again (run pce_bank_eco_1).
+# 5_3_fillcell.odb. The parasitics before and after are extracted in sessions of their own.
 bank-eco:
 	$(BANK_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before PCE_ECO_STAGE=5_3_fillcell PCE_ECO_LABEL=before
 	$(BANK_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
