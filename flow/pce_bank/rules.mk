@@ -1,6 +1,7 @@
 BANK_WORK = $(abspath $(BUILD))/flow/pce_bank
 BANK_RESULTS = $(BANK_WORK)/results/asap7/pce_bank/base
 BANK_ABSTRACT = $(BANK_WORK)/abstract
+BANK_CORES ?= 8
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no
 # scan twin, and the flops are swapped to SDFH after synthesis.
@@ -10,7 +11,7 @@ BANK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/pce_bank/config.mk \
 	WORK_HOME=$(BANK_WORK) \
-	NUM_CORES=8 \
+	NUM_CORES=$(BANK_CORES) \
 	DONT_USE_CELLS='$(BANK_DONT_USE)'
 
 BANK_RUN = $(BANK_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common
@@ -40,11 +41,12 @@ bank-cts:
 bank-route:
 	$(BANK_FLOW) route
 
-# slew, setup and hold repair on the routed database, with extracted parasitics; it rewrites
-# 5_route.odb from the router's 5_3_fillcell.odb. It stays out of the signoff target, because its
-# detailed route takes up every net again on top of the old wires (run pce_bank_eco_1).
+# Slew, setup and hold repair on the routed database, which rewrites 5_route.odb from the router's
+# 5_3_fillcell.odb. The parasitics before and after are extracted in sessions of their own.
 bank-eco:
+	$(BANK_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before PCE_ECO_STAGE=5_3_fillcell PCE_ECO_LABEL=before
 	$(BANK_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(BANK_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after PCE_ECO_STAGE=5_route PCE_ECO_LABEL=after
 
 bank-final:
 	$(BANK_FLOW) finish
