@@ -56,3 +56,5 @@ pimento_pce_synth_4,pimento_pce,synth,,,,,,10684.4,72817,d4296e1
 pimento_pce_synth_5,pimento_pce,synth,,,,,,8848.6,56686,5f86c54
 pimento_pce_cts_4,pimento_pce,cts_trial,,,,,,,,f506629
 pce_bank_route_5,pce_bank,signoff,-25.2,-56.2,8.0,0,0,3740.5,21829,f506629
+pimento_pce_floorplan_trial_6,pimento_pce,place,-586.6,-465055.4,,,,,,36a68cf
+pimento_pce_floorplan_trial_6,pimento_pce,global_route_placed,,,,23280,,,,36a68cf

@@ -44,8 +44,12 @@ coverage and mutant figures are CI's).
   72,817). The floorplan script derives a die of 328.37 x 502.47 um (1.53:1,
   164,998 um2) with a 65.23 um spine. Its placed trials on the RTL before the
   index change left 30,796 global routing overflow at the platform's reserve
-  without the copies (run `pimento_pce_floorplan_trial_4`), and global
-  placement did not converge with them (run `pimento_pce_floorplan_trial_5`).
+  without the copies (run `pimento_pce_floorplan_trial_4`). With them, global
+  placement now converges once the fences are released before detailed
+  placement and the trial repairs are not kept, and the trial global route
+  overflows 23,280 at the reserve, 15,000 of its vertical overflow in the
+  cache band, with setup at -586.6 ps before repair, led by the lanes' reset
+  fanout (run `pimento_pce_floorplan_trial_6`).
   The last routed top is still `pimento_pce_route_2` (RTL 9eaa374), whose
   whole run failed with 16 checks passing.
 - The ECO stage (`make bank-eco`, `flow/common/eco.tcl`) repairs the routed
