@@ -53,3 +53,5 @@ pimento_pce_floorplan_trial_4,pimento_pce,global_route_placed,,,,30796,,,,87dad1
 pce_bank_route_3,pce_bank,signoff,16.5,0,8.4,0,0,3758.9,22140,e53e2fd
 pce_bank_route_4,pce_bank,global_route,-449.2,-154389.7,,0,,,,6822bba
 pimento_pce_synth_4,pimento_pce,synth,,,,,,10684.4,72817,d4296e1
+pce_bank_eco_2,pce_bank,eco,21.5,0,8.4,,0,,,1534abc
+pce_bank_eco_2,pce_bank,signoff,16.5,0,8.4,,,,,1534abc
