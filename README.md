@@ -52,9 +52,13 @@ coverage and mutant figures are CI's).
   fanout (run `pimento_pce_floorplan_trial_6`).
   The last routed top is still `pimento_pce_route_2` (RTL 9eaa374), whose
   whole run failed with 16 checks passing.
-- The ECO stage (`make bank-eco`, `flow/common/eco.tcl`) repairs the routed
-  database with extracted parasitics, but its reroute still takes up every
-  net again, so `make signoff` leaves it out (run `pce_bank_eco_1`).
+- The ECO stage (`make bank-eco`, `flow/common/eco.tcl`) now converges. On
+  `pce_bank_route_3`'s routed database it removed the slew pin (worst
+  302.4 ps against 320 at sign-off) and kept setup at +16.5 ps and hold at
+  +8.4 ps. It reroutes only the 256 nets it changed or crowded and holds the
+  rest as fixed wiring, with its detailed route clean in four passes in
+  30.7 min on 4 threads (run `pce_bank_eco_2`). It is not yet a stage of
+  `make signoff`, and it has not been run on `pce_bank_route_5`.
 
 | area | state |
 |---|---|
