@@ -65,7 +65,7 @@ coverage and mutant figures are CI's).
 | specification, interface, review table | written (`doc/`), with the scan and BIST maps; the review table holds the floorplan change's findings FR-1 to FR-4, the rule cache review's RC-1 and the bucket index review's BI-1 to BI-5 |
 | protocol models | all runs pass and the ten broken variants fail as expected, on the pipeline with the bank selected as a key loads into L1 |
 | RTL | complete at `WAYS` = 4; changed after the freeze for the request copies and the cache's stored form (see RTL freeze) |
-| bench | 12 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches; mutants caught: partition 27 of 30 and 19 of 20, top 29 of 30 and 18 of 20, and none of the seven survivors shows at the top's ports (run `bench_mutants_1`) |
+| bench | 12 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches at the top, 100% and 100% in the partition; mutants caught: partition 28 of 30 and 19 of 20, top 29 of 30 and 19 of 20 (CI on commit fb21633), and no survivor shows at the top's ports (run `bench_mutants_1`) |
 | `pce_bank` | routed clean, whole sign-off run: 25 checks pass; slack (-25.2 ps), clocks (port skew 79.5 ps, clock slew 81.2 ps on one pin), electrical (one slew pin) and record fail (run `pce_bank_route_5`) |
 | `pimento_pce` | synthesized with the request copies; new floorplan placed without them only; last routed database `pimento_pce_route_2` on the old RTL and floorplan |
 | netlist checks | scan shift, four-state reset, BIST of all 52 macros with a planted fault, and macro paths passed on both routed netlists of `pimento_pce_route_2` (run `netlist_checks_3`); not run on `pce_bank_route_3` |
