@@ -65,7 +65,7 @@ views:
 # the target fails if any of them did.
 signoff:
 	$(MAKE) --no-print-directory clean
-	$(MAKE) --no-print-directory -j1 bank-synth bank-floorplan bank-place bank-cts bank-route bank-final
+	$(MAKE) --no-print-directory -j1 bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-final
 	$(MAKE) --no-print-directory -j1 bank-abstract bank-clocks bank-check
 	status=0; \
 	$(SIGNOFF) run signoff/pce_bank.toml -j 8 --record || status=1; \
