@@ -60,3 +60,13 @@ pimento_pce_floorplan_trial_6,pimento_pce,place,-586.6,-465055.4,,,,,,36a68cf
 pimento_pce_floorplan_trial_6,pimento_pce,global_route_placed,,,,23280,,,,36a68cf
 pce_bank_eco_2,pce_bank,eco,21.5,0,8.4,,0,,,1534abc
 pce_bank_eco_2,pce_bank,signoff,16.5,0,8.4,,,,,1534abc
+pimento_pce_floorplan_trial_6,pimento_pce,place_diverged,-270.4,-333411.3,-15.7,,,12743.8,78062,working tree
+pimento_pce_floorplan_trial_6,pimento_pce,global_route_placed_diverged,,,,27565,,,,working tree
+pimento_pce_floorplan_trial_7,pimento_pce,place_cache_by_bit,-634.2,-600351.6,-15.6,,,13679.0,80700,working tree
+pimento_pce_floorplan_trial_7,pimento_pce,global_route_placed_cache_by_bit,,,,24479,,,,working tree
+pimento_pce_floorplan_trial_7,pimento_pce,place_cache_gates_by_bit,-477.4,-418918.3,-18.2,,,13729.5,81119,working tree
+pimento_pce_floorplan_trial_8,pimento_pce,global_place_diverged,,,,,,,,working tree
+pimento_pce_floorplan_trial_9,pimento_pce,place,-687.5,-600979.1,-18.8,,,13628.3,80226,c2300c1
+pimento_pce_floorplan_trial_9,pimento_pce,global_route_placed,,,,23826,,,,c2300c1
+pimento_pce_floorplan_trial_10,pimento_pce,place_spine_72.5,-564.6,-436904.8,-18.9,,,13606.3,80076,1d2d336
+pimento_pce_floorplan_trial_10,pimento_pce,global_route_placed_spine_72.5,,,,14296,,,,1d2d336

@@ -173,6 +173,12 @@ set widest [expr {min($area_goal / $die_height, $die_height / $ratio_min)}]
 set spine_limit [expr {floor(($widest - 2 * $margin - $bank_width - $east) / $site_width) * $site_width}]
 set spine [expr {min([round_up [expr {max($spine_route, $spine_logic)}] $site_width], $spine_limit)}]
 
+# A trial that measures which spine routes sets its width here, past the die goal and the outline.
+if {[info exists ::env(PCE_SPINE)]} {
+  set spine [round_up $::env(PCE_SPINE) $site_width]
+  utl::warn FLW 912 [format "spine set to %.3f um for a trial, not derived" $spine]
+}
+
 # outline
 set core_width [round_up [expr {$spine + $bank_width + $east}] $site_width]
 set die_width [expr {$core_width + 2 * $margin}]

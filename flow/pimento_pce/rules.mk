@@ -21,7 +21,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow
 
 .PHONY: top-synth top-floorplan top-place top-place-check top-place-repair top-cts top-route top-grt top-drt top-final
-.PHONY: top-abstract top-check top-stats top-early top-image top-route-image top-route-estimate top-clocks top-clean
+.PHONY: top-abstract top-check top-stats top-early top-image top-route-image top-route-estimate top-cuts top-clocks top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -90,6 +90,10 @@ top-clocks:
 
 top-stats:
 	$(TOP_RUN)/common/stats.tcl RUN_LOG_NAME_STEM=stats PCE_STAGE=$(or $(STAGE),3_place)
+
+# placed nets across the middle by the unit that drives them
+top-cuts:
+	$(TOP_RUN)/pimento_pce/cut_parts.tcl RUN_LOG_NAME_STEM=3_13_cut_parts PCE_STAGE=$(or $(STAGE),3_place)
 
 # layout picture of the latest placement
 top-image:
