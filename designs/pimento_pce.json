@@ -15,6 +15,7 @@
     "rtl/pce_key_select.v",
     "rtl/pce_lane.v",
     "rtl/pce_request_copy.v",
+    "rtl/pce_cache_slice.v",
     "rtl/pce_rule_cache.v",
     "rtl/pce_rob.v",
     "rtl/pce_result_out.v",

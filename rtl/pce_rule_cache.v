@@ -21,12 +21,13 @@ module pce_rule_cache (
 
   genvar e;
   genvar l;
+  genvar s;
 
   reg  [3:0]   valid;
   wire [3:0]   kept;
   wire         flush;
-  wire [511:0] entry_one;
-  wire [511:0] entry_zero;
+  wire [511:0] entry_one_n;
+  wire [511:0] entry_zero_n;
   wire [127:0] entry_word;
   wire [15:0]  entry_bank;
   wire [31:0]  entry_bucket;
@@ -36,16 +37,22 @@ module pce_rule_cache (
   reg  [3:0]   older [0:3];
 
   // ternary compare, four lanes by four entries, against the bits that
-  // must be one and the bits that must be zero
+  // must be one and the bits that must be zero. each slice compares 16 key
+  // bits, and the eight slice results of a lane and entry are reduced here.
   wire [15:0]  match;
+  wire [127:0] slice_differ;
 
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_lane
-      wire [127:0] key = lookup_key[128*l +: 128];
       reg  [31:0]  word;
 
       for (e = 0; e < 4; e = e + 1) begin : g_entry
-        wire [127:0] differ = (~key & entry_one[128*e +: 128]) | (key & entry_zero[128*e +: 128]);
+        wire [7:0] differ;
+
+        for (s = 0; s < 8; s = s + 1) begin : g_part
+          assign differ[s] = slice_differ[16*s + 4*l + e];
+        end
+
         assign match[4*l + e] = lookup_valid[l] & valid[e] & !(|differ);
       end
 
@@ -222,19 +229,63 @@ module pce_rule_cache (
 
   assign hit_entry_kept = kept & ~write;
 
-  // returned rules in the form that the entries hold, inverted: the bits
-  // that must be one (value & mask), the bits that must be zero
-  // (mask & ~value) and the word
-  wire [1151:0] insert_n;
+  // take[e][k] as a vector, bit 4*e + k
+  wire [15:0] take_bits;
 
   generate
-    for (l = 0; l < 4; l = l + 1) begin : g_convert
-      wire [127:0] value_n = return_rule_n[288*l + 160 +: 128];
-      wire [127:0] mask_n = return_rule_n[288*l + 32 +: 128];
+    for (e = 0; e < 4; e = e + 1) begin : g_take
+      for (l = 0; l < 4; l = l + 1) begin : g_return
+        assign take_bits[4*e + l] = take[e][l];
+      end
+    end
+  endgenerate
 
-      assign insert_n[288*l + 160 +: 128] = value_n | mask_n;
-      assign insert_n[288*l + 32 +: 128] = mask_n | ~value_n;
-      assign insert_n[288*l +: 32] = return_rule_n[288*l +: 32];
+  // compare and insert select in bit slices, slice s on key bits 16*s to
+  // 16*s + 15 of every lane, entry and return. the entries hold the bits
+  // that must be one (value & mask) and the bits that must be zero
+  // (mask & ~value), inverted, and each slice converts its own return bits.
+  wire [511:0] next_one_n;
+  wire [511:0] next_zero_n;
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_slice
+      wire [63:0] key;
+      wire [63:0] entry_one_part_n;
+      wire [63:0] entry_zero_part_n;
+      wire [63:0] value_n;
+      wire [63:0] mask_n;
+      wire [63:0] next_one_part_n;
+      wire [63:0] next_zero_part_n;
+
+      for (l = 0; l < 4; l = l + 1) begin : g_lane
+        assign key[16*l +: 16] = lookup_key[128*l + 16*s +: 16];
+      end
+
+      for (l = 0; l < 4; l = l + 1) begin : g_return
+        assign value_n[16*l +: 16] = return_rule_n[288*l + 160 + 16*s +: 16];
+        assign mask_n[16*l +: 16] = return_rule_n[288*l + 32 + 16*s +: 16];
+      end
+
+      for (e = 0; e < 4; e = e + 1) begin : g_entry
+        assign entry_one_part_n[16*e +: 16] = entry_one_n[128*e + 16*s +: 16];
+        assign entry_zero_part_n[16*e +: 16] = entry_zero_n[128*e + 16*s +: 16];
+        assign next_one_n[128*e + 16*s +: 16] = next_one_part_n[16*e +: 16];
+        assign next_zero_n[128*e + 16*s +: 16] = next_zero_part_n[16*e +: 16];
+      end
+
+      pce_cache_slice #(
+        .WIDTH (16)
+      ) u_slice (
+        .key            (key),
+        .entry_one_n    (entry_one_part_n),
+        .entry_zero_n   (entry_zero_part_n),
+        .differ         (slice_differ[16*s +: 16]),
+        .return_value_n (value_n),
+        .return_mask_n  (mask_n),
+        .take           (take_bits),
+        .next_one_n     (next_one_part_n),
+        .next_zero_n    (next_zero_part_n)
+      );
     end
   endgenerate
 
@@ -247,7 +298,7 @@ module pce_rule_cache (
       reg  [3:0]    bank_q;
       reg  [7:0]    bucket_q;
       reg  [2:0]    way_q;
-      reg  [287:0]  selected_n;
+      reg  [31:0]   selected_word_n;
       reg  [7:0]    bucket;
       reg  [2:0]    way;
 
@@ -256,12 +307,12 @@ module pce_rule_cache (
       // when it takes exactly one return, so the inverted select is exact.
       always @* begin : rule_select
         integer k;
-        selected_n = 288'd0;
+        selected_word_n = 32'd0;
         bucket = 8'd0;
         way = 3'd0;
         for (k = 0; k < 4; k = k + 1) begin
           if (take[e][k]) begin
-            selected_n = selected_n | insert_n[288*k +: 288];
+            selected_word_n = selected_word_n | return_rule_n[288*k +: 32];
             bucket = bucket | return_bucket[8*k +: 8];
             way = way | return_way[3*k +: 3];
           end
@@ -279,16 +330,16 @@ module pce_rule_cache (
       // code synthesis took it for a state machine and recoded it, so that
       // the netlist's registers no longer matched the RTL's.
       always @(posedge gated_clk) begin
-        one_n <= selected_n[287:160];
-        zero_n <= selected_n[159:32];
-        word_n <= selected_n[31:0];
+        one_n <= next_one_n[128*e +: 128];
+        zero_n <= next_zero_n[128*e +: 128];
+        word_n <= selected_word_n;
         bank_q <= take[e];
         bucket_q <= bucket;
         way_q <= way;
       end
 
-      assign entry_one[128*e +: 128] = ~one_n;
-      assign entry_zero[128*e +: 128] = ~zero_n;
+      assign entry_one_n[128*e +: 128] = one_n;
+      assign entry_zero_n[128*e +: 128] = zero_n;
       assign entry_word[32*e +: 32] = ~word_n;
       assign entry_bank[4*e +: 4] = bank_q;
       assign entry_bucket[8*e +: 8] = bucket_q;
