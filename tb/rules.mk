@@ -24,3 +24,19 @@ sim: $(TB_BINARY)
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done < $(TB_BUILD)/plusargs.txt; \
 	exit $$status
+
+# the cache against its last version before the bit slices
+CACHE_EQUIV_BUILD = $(BUILD)/cache_equiv
+CACHE_EQUIV_REFERENCE ?= 8a98901
+CACHE_EQUIV_RTL ?= rtl/pce_cache_slice.v rtl/pce_rule_cache.v
+
+.PHONY: cache-equiv
+
+cache-equiv:
+	mkdir -p $(CACHE_EQUIV_BUILD)
+	git show $(CACHE_EQUIV_REFERENCE):rtl/pce_rule_cache.v > $(CACHE_EQUIV_BUILD)/pce_rule_cache_reference.v
+	@yosys -q -l $(CACHE_EQUIV_BUILD)/cache_equiv.log -c tb/cache_equiv.tcl -- \
+	  $(CACHE_EQUIV_BUILD)/pce_rule_cache_reference.v $(CACHE_EQUIV_RTL) > /dev/null 2>&1; \
+	  status=$$?; \
+	  grep -E '^Proved|^Found [0-9]+ \$$equiv|are proven|Unproven|successfully proven|^ERROR' $(CACHE_EQUIV_BUILD)/cache_equiv.log; \
+	  exit $$status
