@@ -176,6 +176,11 @@ Units
        sizes), location (bank one-hot, bucket and way) and valid bit, the
        LRU order, the ternary compare of four lanes against four entries,
        insertion, refresh and invalidation.
+   * - ``pce_cache_slice``
+     - 8
+     - The cache's compare and insert select for 16 key bits of every lane,
+       entry and return. Each slice's gates read only its own bits, so the
+       floorplan can stack the eight slices.
    * - ``pce_rob``
      - 4
      - Nine-entry write queue, 32 valid and kind bits, the 32x46 macro
