@@ -2,8 +2,8 @@ module pce_cache_slice #(
   parameter integer WIDTH = 16
 ) (
   input  wire [4*WIDTH-1:0] key,
-  input  wire [4*WIDTH-1:0] entry_one_n,
-  input  wire [4*WIDTH-1:0] entry_zero_n,
+  input  wire [4*WIDTH-1:0] entry_one,
+  input  wire [4*WIDTH-1:0] entry_zero,
   output wire [15:0]        differ,
 
   input  wire [4*WIDTH-1:0] return_value_n,
@@ -22,8 +22,8 @@ module pce_cache_slice #(
       wire [WIDTH-1:0] lane_key = key[WIDTH*l +: WIDTH];
 
       for (e = 0; e < 4; e = e + 1) begin : g_entry
-        wire [WIDTH-1:0] one = ~entry_one_n[WIDTH*e +: WIDTH];
-        wire [WIDTH-1:0] zero = ~entry_zero_n[WIDTH*e +: WIDTH];
+        wire [WIDTH-1:0] one = entry_one[WIDTH*e +: WIDTH];
+        wire [WIDTH-1:0] zero = entry_zero[WIDTH*e +: WIDTH];
         wire [WIDTH-1:0] bits = (~lane_key & one) | (lane_key & zero);
 
         assign differ[4*l + e] = |bits;

@@ -26,8 +26,8 @@ module pce_rule_cache (
   reg  [3:0]   valid;
   wire [3:0]   kept;
   wire         flush;
-  wire [511:0] entry_one_n;
-  wire [511:0] entry_zero_n;
+  wire [511:0] entry_one;
+  wire [511:0] entry_zero;
   wire [127:0] entry_word;
   wire [15:0]  entry_bank;
   wire [31:0]  entry_bucket;
@@ -244,14 +244,16 @@ module pce_rule_cache (
   // 16*s + 15 of every lane, entry and return. the entries hold the bits
   // that must be one (value & mask) and the bits that must be zero
   // (mask & ~value), inverted, and each slice converts its own return bits.
+  // the slices read the entries from the flops' inverted outputs, because
+  // an inverter cannot be merged across the slice boundary.
   wire [511:0] next_one_n;
   wire [511:0] next_zero_n;
 
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_slice
       wire [63:0] key;
-      wire [63:0] entry_one_part_n;
-      wire [63:0] entry_zero_part_n;
+      wire [63:0] entry_one_part;
+      wire [63:0] entry_zero_part;
       wire [63:0] value_n;
       wire [63:0] mask_n;
       wire [63:0] next_one_part_n;
@@ -267,8 +269,8 @@ module pce_rule_cache (
       end
 
       for (e = 0; e < 4; e = e + 1) begin : g_entry
-        assign entry_one_part_n[16*e +: 16] = entry_one_n[128*e + 16*s +: 16];
-        assign entry_zero_part_n[16*e +: 16] = entry_zero_n[128*e + 16*s +: 16];
+        assign entry_one_part[16*e +: 16] = entry_one[128*e + 16*s +: 16];
+        assign entry_zero_part[16*e +: 16] = entry_zero[128*e + 16*s +: 16];
         assign next_one_n[128*e + 16*s +: 16] = next_one_part_n[16*e +: 16];
         assign next_zero_n[128*e + 16*s +: 16] = next_zero_part_n[16*e +: 16];
       end
@@ -277,8 +279,8 @@ module pce_rule_cache (
         .WIDTH (16)
       ) u_slice (
         .key            (key),
-        .entry_one_n    (entry_one_part_n),
-        .entry_zero_n   (entry_zero_part_n),
+        .entry_one      (entry_one_part),
+        .entry_zero     (entry_zero_part),
         .differ         (slice_differ[16*s +: 16]),
         .return_value_n (value_n),
         .return_mask_n  (mask_n),
@@ -338,8 +340,8 @@ module pce_rule_cache (
         way_q <= way;
       end
 
-      assign entry_one_n[128*e +: 128] = one_n;
-      assign entry_zero_n[128*e +: 128] = zero_n;
+      assign entry_one[128*e +: 128] = ~one_n;
+      assign entry_zero[128*e +: 128] = ~zero_n;
       assign entry_word[32*e +: 32] = ~word_n;
       assign entry_bank[4*e +: 4] = bank_q;
       assign entry_bucket[8*e +: 8] = bucket_q;
