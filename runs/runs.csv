@@ -60,3 +60,4 @@ pimento_pce_floorplan_trial_6,pimento_pce,place,-586.6,-465055.4,,,,,,36a68cf
 pimento_pce_floorplan_trial_6,pimento_pce,global_route_placed,,,,23280,,,,36a68cf
 pce_bank_eco_2,pce_bank,eco,21.5,0,8.4,,0,,,1534abc
 pce_bank_eco_2,pce_bank,signoff,16.5,0,8.4,,,,,1534abc
+pimento_pce_cache_slice,pimento_pce,synth,,,,,,8874.2,57422,2cf2bbc
