@@ -70,3 +70,4 @@ pimento_pce_floorplan_trial_9,pimento_pce,place,-687.5,-600979.1,-18.8,,,13628.3
 pimento_pce_floorplan_trial_9,pimento_pce,global_route_placed,,,,23826,,,,c2300c1
 pimento_pce_floorplan_trial_10,pimento_pce,place_spine_72.5,-564.6,-436904.8,-18.9,,,13606.3,80076,1d2d336
 pimento_pce_floorplan_trial_10,pimento_pce,global_route_placed_spine_72.5,,,,14296,,,,1d2d336
+pimento_pce_cache_slice,pimento_pce,synth,,,,,,8874.2,57422,2cf2bbc
