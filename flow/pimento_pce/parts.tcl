@@ -20,13 +20,38 @@ proc part_of_name {name} {
   if {[regexp {^u_bank([0-3])$} $name -> bank]} {
     return bank$bank
   }
-  if {[regexp {^u_cache[./]} $name]} {
+  if {[regexp {^u_cache[./]} $name] || [cache_strip $name] ne ""} {
     return cache
   }
   if {[regexp {^u_result[./]} $name]} {
     return result
   }
   return middle
+}
+
+# The cache's compare and insert select are built in slices of 16 key bits, which are stacked
+# across its band. A strip holds its slice, the entry registers of its bits and the return
+# registers of its value and mask bits.
+set ::cache_strips 8
+set ::cache_strip_bits 16
+
+proc cache_strip {name} {
+  if {[regexp {^u_cache/g_slice\[([0-9]+)\]\.u_slice/} $name -> slice]} {
+    return $slice
+  }
+  if {[regexp {^u_cache/g_store\[[0-3]\]\.(one_n|zero_n)\[([0-9]+)\]} $name -> form bit]} {
+    return [expr {$bit / $::cache_strip_bits}]
+  }
+  if {[regexp {^ret_rule\[([0-9]+)\]} $name -> bit]} {
+    set field [expr {$bit % 288}]
+    if {$field >= 160} {
+      return [expr {($field - 160) / $::cache_strip_bits}]
+    }
+    if {$field >= 32} {
+      return [expr {($field - 32) / $::cache_strip_bits}]
+    }
+  }
+  return ""
 }
 
 proc sort_parts {block} {

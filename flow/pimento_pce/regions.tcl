@@ -74,7 +74,47 @@ dict with ::floorplan {
       [expr {$spine_right - $halo}] $top $clear
   }
 
-  fence cache [dict get $members cache] $core_left $cache_bottom [expr {$core_left + $cache_width}] $cache_top
+  # The cache's strips are stacked across its band in the order of the banks' pins, high bits to
+  # the north, with the rest of the cache between the two halves. Each strip is as tall as its
+  # share of the cells' area.
+  set row [[[lindex [$block getRows] 0] getSite] getHeight]
+  set order {}
+  for {set strip [expr {$::cache_strips - 1}]} {$strip >= 0} {incr strip -1} {
+    lappend order $strip
+    if {$strip == $::cache_strips / 2} {
+      lappend order control
+    }
+  }
+  set strip_members [dict create]
+  set strip_area [dict create]
+  foreach part $order {
+    dict set strip_members $part {}
+    dict set strip_area $part 0.0
+  }
+  foreach inst [dict get $members cache] {
+    set strip [cache_strip [plain_name $inst]]
+    if {$strip eq ""} {
+      set strip control
+    }
+    dict lappend strip_members $strip $inst
+    set master [$inst getMaster]
+    dict set strip_area $strip [expr {[dict get $strip_area $strip] + [$master getWidth] * [$master getHeight]}]
+  }
+  set total 0.0
+  foreach part $order {
+    set total [expr {$total + [dict get $strip_area $part]}]
+  }
+  set rows [expr {round(($cache_top - $cache_bottom) * $dbu) / $row}]
+  set top $cache_top
+  set taken 0.0
+  foreach part [lrange $order 0 end-1] {
+    set taken [expr {$taken + [dict get $strip_area $part]}]
+    set bottom [expr {$cache_top - round($rows * $taken / $total) * $row / double($dbu)}]
+    fence cache_$part [dict get $strip_members $part] $core_left $bottom [expr {$core_left + $cache_width}] $top
+    set top $bottom
+  }
+  fence cache_[lindex $order end] [dict get $strip_members [lindex $order end]] $core_left $cache_bottom \
+    [expr {$core_left + $cache_width}] $top
 
   # output stage in the east column beside the result pins
   fence result [dict get $members result] [expr {$east_left + $halo}] [expr {$middle - $result_span / 2}] \
