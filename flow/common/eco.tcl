@@ -57,65 +57,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# Clock sinks far from their driver get a buffer of their own. The leaf move after the tree takes
-# leaf buffers to their registers, and a tree node behind the macros can then drive its leaves
-# over 80 um of wire, 140 ps late (pce_bank_route_5). Repair_design leaves clock nets alone.
-if {[info exists ::env(PCE_ECO_CLOCK_SLEW)]} {
-  set clock_buffer [lindex [get_lib_cells */$::env(PCE_ECO_CLOCK_BUFFER)] 0]
-  set clock_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial]} {
-      lappend clock_nets $net
-    }
-  }
-  set split 0
-  foreach net $clock_nets {
-    set driver ""
-    set far {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max] > $::env(PCE_ECO_CLOCK_SLEW)} {
-        lappend far $iterm
-      }
-    }
-    if {$driver eq "" || [llength $far] == 0} {
-      continue
-    }
-
-    # the far sinks that lie nearer to their median than to the driver
-    lassign [[$driver getInst] getLocation] dx dy
-    set xs {}
-    set ys {}
-    foreach iterm $far {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set mx [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-    set my [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-    set loads {}
-    foreach iterm $far x $xs y $ys {
-      if {abs($x - $mx) + abs($y - $my) < abs($x - $dx) + abs($y - $dy)} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-    if {[llength $loads] == 0} {
-      continue
-    }
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $clock_buffer -net [get_nets [$net getName]] -load_pins $loads \
-      -location [list [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]] \
-      -buffer_name clkbuf_eco_$split -net_name clk_eco_$split
-    set new [$block findNet clk_eco_$split]
-    if {$new != "NULL"} {
-      $new setSigType CLOCK
-    }
-    incr split
-  }
-  utl::info FLW 886 "eco: $split clock nets split at their far sinks"
-}
-
 # slew, capacitance and fanout first, then setup and hold. Hold keeps the margin that flat
 # timing takes from the partition's own paths, not the placement stages' wider one.
 repair_design_helper

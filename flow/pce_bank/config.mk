@@ -78,9 +78,6 @@ export CAP_MARGIN = 10
 # hold margin of the routed database's repair: flat timing read hold inside a partition up to
 # 6 ps worse than the partition alone
 export PCE_ECO_HOLD_MARGIN = 8
-# clock sinks over this slew at SS get a buffer beside them
-export PCE_ECO_CLOCK_SLEW = 100
-export PCE_ECO_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PCE_COMMON)/post_cts.tcl
 export PCE_FLOW_SDC = $(SDC_FILE)
