@@ -2,19 +2,41 @@ set corner $::env(PCE_VIEW_CORNER)
 set folder $::env(PCE_ABSTRACT)
 set design $::env(DESIGN_NAME)
 
-set stage ""
-foreach candidate {6_final 5_route 4_cts 3_place} {
-  if {[file exists $::env(RESULTS_DIR)/$candidate.odb]} {
-    set stage $candidate
-    break
+# Hand-off views are written from sign-off's export of the final database, with sign-off's SPEF.
+# That SPEF matches the export's names alone: read against the flow's own database it left 1,297
+# names of pce_bank unmatched (STA-1650), and the flow's own SPEF leaves the clock gates' clones
+# without parasitics.
+if {[info exists ::env(PCE_VIEW_ODB)] && $::env(PCE_VIEW_ODB) ne ""} {
+  set stage 6_final
+  set database $::env(PCE_VIEW_ODB)
+  if {![info exists ::env(PCE_VIEW_SPEF)] || $::env(PCE_VIEW_SPEF) eq ""} {
+    utl::error FLW 859 "abstract: $database is read with the SPEF of its own extraction (PCE_VIEW_SPEF)"
   }
+  set parasitics $::env(PCE_VIEW_SPEF)
+} elseif {[info exists ::env(PCE_VIEW_SPEF)] && $::env(PCE_VIEW_SPEF) ne ""} {
+  utl::error FLW 859 "abstract: $::env(PCE_VIEW_SPEF) is read with the database it was extracted from (PCE_VIEW_ODB)"
+} else {
+  set stage ""
+  foreach candidate {6_final 5_route 4_cts 3_place} {
+    if {[file exists $::env(RESULTS_DIR)/$candidate.odb]} {
+      set stage $candidate
+      break
+    }
+  }
+  if {$stage eq ""} {
+    utl::error FLW 851 "abstract: no placed database in $::env(RESULTS_DIR)"
+  }
+  set database $::env(RESULTS_DIR)/$stage.odb
+  set parasitics [expr {$stage eq "6_final" ? "$::env(RESULTS_DIR)/6_final.spef" : "estimate"}]
 }
-if {$stage eq ""} {
-  utl::error FLW 851 "abstract: no placed database in $::env(RESULTS_DIR)"
+foreach input [list $database $parasitics] {
+  if {$input ne "estimate" && ![file exists $input]} {
+    utl::error FLW 860 "abstract: $input is missing"
+  }
 }
 
 # one corner a session, so that each view keeps its own clock-to-output
-read_db $::env(RESULTS_DIR)/$stage.odb
+read_db $database
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
@@ -24,10 +46,12 @@ if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
 source $::env(PCE_VIEW_SDC)
-if {$stage eq "6_final" && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
-} else {
+if {$parasitics eq "estimate"} {
   estimate_parasitics -placement
+} else {
+  sta::set_path_divider [lindex [exec grep -m 1 {^\*DIVIDER} $parasitics] 1]
+  read_spef $parasitics
+  sta::set_path_divider /
 }
 if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
@@ -38,6 +62,6 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 }
 set note [open $folder/${design}_$corner.source w]
-puts $note "$stage [file mtime $::env(RESULTS_DIR)/$stage.odb]"
+puts $note "$stage $database [file mtime $database] $parasitics $::env(PCE_VIEW_SDC)"
 close $note
 utl::info FLW 852 "abstract: $corner view of $design from $stage"
