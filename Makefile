@@ -12,6 +12,7 @@ all: bank-place top-place
 include flow/pce_bank/rules.mk
 include flow/pimento_pce/rules.mk
 include flow/flat.mk
+include flow/views.mk
 include tb/netlist.mk
 
 # the test command: model tests, then the function checks of both levels beside the flow
@@ -41,24 +42,11 @@ ci-top-early:
 clean:
 	rm -rf $(BUILD)/*
 
-# hand-off views of both levels
-VIEWS = $(BUILD)/views
-.PHONY: views signoff ir-levels
+.PHONY: signoff ir-levels
 
 # static drop across both levels, from the two sign-off runs
 ir-levels:
 	$(PYTHON) scripts/ir_levels.py --top $(BUILD)/signoff/pimento_pce --bank $(BUILD)/signoff/pce_bank
-
-views:
-	mkdir -p $(VIEWS)/pce_bank $(VIEWS)/pimento_pce
-	cp $(addprefix $(BANK_RESULTS)/6_final.,gds v spef sdc) $(VIEWS)/pce_bank/
-	cp $(BANK_ABSTRACT)/pce_bank.lef $(BANK_ABSTRACT)/pce_bank_*.lib $(VIEWS)/pce_bank/
-	cp constraints/pce_bank_func.sdc constraints/pce_bank_shift.sdc constraints/pce_bank_bist.sdc \
-		constraints/pce_bank_drivers.sdc constraints/pce_bank_ports.sdc $(VIEWS)/pce_bank/
-	cp $(addprefix $(TOP_RESULTS)/6_final.,gds v spef sdc) $(VIEWS)/pimento_pce/
-	cp $(TOP_ABSTRACT)/pimento_pce.lef $(TOP_ABSTRACT)/pimento_pce_*.lib $(VIEWS)/pimento_pce/
-	cp constraints/pimento_pce_func.sdc constraints/pimento_pce_shift.sdc constraints/pimento_pce_bist.sdc \
-		constraints/pimento_pce_drivers.sdc constraints/pimento_pce_ports.sdc $(VIEWS)/pimento_pce/
 
 # Both levels from a clean build to GDS, the partition's views, sign-off of the partition and
 # then the top with their figures recorded, and the project's own checks. Every step runs, and
