@@ -1,6 +1,7 @@
 TOP_WORK = $(abspath $(BUILD))/flow/pimento_pce
 TOP_RESULTS = $(TOP_WORK)/results/asap7/pimento_pce/base
 TOP_BANK_ABSTRACT ?= $(abspath $(BUILD))/flow/pce_bank/abstract
+TOP_BANK_GDS ?= $(abspath $(BUILD))/flow/pce_bank/results/asap7/pce_bank/base/6_final.gds
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no
 # scan twin, and the flops are swapped to SDFH after synthesis. The wide AND-OR cells and OR5 are
@@ -16,6 +17,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(TOP_CORES) \
 	BANK_ABSTRACT=$(TOP_BANK_ABSTRACT) \
+	BANK_GDS=$(TOP_BANK_GDS) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 TOP_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow
