@@ -1,133 +1,416 @@
 Integration notes
 =================
 
-``pimento_pce`` is integrated as one hard block of about 310 x 510 um on
-ASAP7. It has one clock, one reset, one supply and its ground, and no
-asynchronous interface apart from ``rst_n``. Its ports, formats and the
-behavior seen at them are specified in Interface. The figures below that
-rest on the SRAMs' typical-only views are estimates.
+``pimento_pce`` is integrated as one hard block on ASAP7. It has one clock,
+one reset, one supply with its ground and no asynchronous interface apart
+from ``rst_n``. It places four copies of the hardened partition ``pce_bank``,
+whose views are handed off beside the top's. Ports, formats and the behavior
+at the ports are specified in Interface.
+
+Neither level is signed off. The top has not been routed since run
+``pimento_pce_route_2``, which was built on the partition of
+``pce_bank_route_2`` and on RTL that has changed since, and the last
+partition is that of run ``pce_bank_route_5``. Every figure below names the
+run that made it. Figures of the top come from those last runs and are not
+signed off.
+
+Views
+-----
+
+``make views`` writes the hand-off views of both levels into
+``build/views/pce_bank`` and ``build/views/pimento_pce``. It takes the final
+databases of the build folder and the whole sign-off run of each level
+(``build/signoff/<level>``, or the folders named by ``VIEWS_BANK_SIGNOFF`` and
+``VIEWS_TOP_SIGNOFF``). The sign-off run must be of the same final netlist,
+byte for byte. A missing database, netlist or sign-off file stops the target
+with the name of what is missing, and a change of any input rebuilds every
+view of its level. ``make signoff`` ends with ``make views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - File
+     - Made from
+   * - layout
+     - ``<level>.gds``
+     - The level's ``6_final.gds``. In the top's, every copy of ``pce_bank``
+       holds the partition's own ``6_final.gds`` of the same build folder
+       (``scripts/merge_gds.py``), whatever the top's flow had merged.
+   * - abstract
+     - ``<level>.lef``
+     - Sign-off's export of the final database, with every occupied layer
+       blocked, written in the slow session below.
+   * - timing
+     - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - Sign-off's export of the final database and its SPEF, one corner in
+       each session, with the level's view SDC. The top's sessions read the
+       partition's views of the same corner.
+   * - netlist
+     - ``<level>.v``
+     - The level's ``6_final.v``, with the scan chains stitched and no power
+       pins.
+   * - parasitics
+     - ``<level>_slow.spef``, ``<level>_typical.spef``, ``<level>_fast.spef``
+     - The sign-off run's SPEF of each corner.
+   * - constraints
+     - ``constraints/<level>_func.sdc``, ``_shift.sdc``, ``_bist.sdc``, with
+       ``_drivers.sdc`` and ``_ports.sdc``
+     - The repository's constraints of each mode and the files they source.
+       Read them from the level's view folder, because their source lines
+       name ``constraints/``.
+
+ASAP7 has one extraction rule set. Sign-off extracts each level once, with
+the platform's rules and its own via resistances, and writes that SPEF under
+the names ``SS``, ``TT`` and ``FF``, so the three files of a level are the
+same and the corners differ in their cell libraries alone.
+
+The timing views are written without port drivers, because
+``write_timing_model`` would add the clock port's driver to every arc. Each
+session loads its own corner alone, because with several corners loaded the
+fast view takes the slow clock-to-output. The test inputs are left free, and
+every arc is the worst of the three modes. ``write_timing_model`` sets
+derates aside and the models hold none, so the level above applies its own
+OCV to their arcs. The clock insertion of the level is inside every arc.
+
+The kit supplies the SRAM macros (``fakeram_256x128``, ``fakeram7_256x32`` and
+``fakeregfile_32x46``) as LEF and Liberty abstracts with no layout. The GDS
+holds each of them as an empty cell of the kit's name, placed as in the
+design, and the merge refuses any other empty cell.
+
+The port budgets in ``<level>_ports.sdc`` count from the mean clock arrival
+at the level's registers, which ``at_mean_arrival`` finds. That procedure
+comes from the SDC helper of the installed sign-off command, which the
+constraints source by its installed path.
+
+``make bank-abstract`` and ``make top-abstract`` write the flow's own LEF and
+Liberty of each level, from the latest stage reached and the flow's own
+extraction, for the level above in the flow and for its sign-off. They are
+not hand-off views.
 
 Ports and budgets
 -----------------
 
 Budgets count from the mean clock arrival at the block's registers, with a
-``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output.
+``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. They hold
+in every mode. Measured figures are the worst slack of sign-off's endpoints
+whose path starts (inputs) or ends (outputs) at the ports, setup at SS in
+``func`` and ``bist`` and hold at FF in every mode, from the sign-off run of
+``pimento_pce_route_2``, whose outline and RTL are no longer current.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 8 30 34
+   :widths: 20 17 27 12 12 12
 
    * - Ports
-     - Edge
-     - Budget in ``func`` and ``bist`` (ps)
+     - Edge, layer
+     - Budget (ps)
+     - Setup (ps)
+     - Hold (ps)
      - Notes
-   * - ``clk``, ``rst_n``
-     - west
-     - clock, asynchronous reset
+   * - ``clk``
+     - west, M4
+     - clock
+     -
+     -
+     - middle of the edge
+   * - ``rst_n``
+     - west, M4
+     - at most 1,000 to the synchronizer, no hold check
+     - +950.0
+     -
      - middle of the edge
    * - ``key_valid``, ``key_data``
-     - west
+     - west, M4
      - 650 input delay
-     - middle of the edge
+     - -66.2
+     - -104.7
+     - each lane beside its FIFO
    * - ``key_credit``
-     - west
+     - west, M4
      - 650 output delay
+     - +6.4
+     - +74.5
      - from a register
    * - ``res_valid``, ``res_data``
-     - east
+     - east, M4
      - 450 output delay
-     - from registers, middle of the edge
+     - -286.9
+     - +124.2
+     - from registers
    * - ``res_ready``
-     - east
+     - east, M4
      - 450 input delay
-     - reaches only a register
-   * - ``test_*``
-     - south
-     - 500 in and out, in every mode
-     - near the west end of the edge
+     - -128.0
+     - not reported
+     - reaches only registers
+   * - ``test_*`` inputs
+     - south, M5
+     - 500 input delay
+     - +65.7
+     - +1.6
+     -
+   * - ``test_*`` outputs
+     - south, M5
+     - 500 output delay
+     - -132.0
+     - +59.3
+     - worst at ``test_bist_fail[51]`` in ``bist``
+
+No endpoint's worst hold path starts at ``res_ready`` in sign-off's reports,
+so it has no hold figure. The key inputs miss hold because the top's tree
+clocks the key input registers later than the mean arrival, and the results
+miss setup from the output stage's select registers.
 
 The parser sits across the pipeline channel, so the key link gives it most of
 the cycle. Each lane has eight credits, and the loop of a parser that
 registers ``key_credit`` and launches keys from a register takes five of
 them at one key per cycle. The parser may therefore add up to three more
 register stages to the loop, in either direction, and still send a key every
-cycle. It may drive ``key_valid`` only while it holds a credit (see Interface,
-Key credit link).
+cycle (see Specification, Buffer sizes). It may drive ``key_valid`` only
+while it holds a credit (see Interface, Key credit link).
 
 Clock
 -----
 
-``clk`` runs at 1.0 GHz in ``func`` and ``bist`` and at 100 MHz in ``shift``.
-There is no other clock and no generated clock. The block balances its own
-tree, the banks included, and its insertion delay is in its timing views. The
-chip's tree must meet the block's ``clk`` pin early by that delay for the
-port budgets to hold.
+``clk`` runs at 1.0 GHz in ``func`` and ``bist`` and at 100 MHz in
+``shift``. There is no other clock and no generated clock. Setup is timed at
+SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps of setup
+uncertainty and 10 ps of hold uncertainty in every mode (see Specification,
+Clocking).
+
+The block balances its own tree, the banks included, and its timing views
+carry its insertion delay. The port budgets count from the block's registers,
+so the chip's tree must reach the block's ``clk`` pin early by that delay. In
+the sign-off run of ``pimento_pce_route_2`` the registers' mean clock arrival
+was 728.8 ps after the pin at SS.
 
 Reset
 -----
 
 ``rst_n`` is active low and asynchronous at the pin, and the block
-synchronizes it. Hold it low for at least 16 cycles of ``clk``. The parser must
-clear its credit count while ``rst_n`` is low, and may leave reset up to four
-cycles after ``rst_n`` rises without missing an initial credit. The first
-``key_credit`` pulse comes from the eighth or ninth edge with ``rst_n`` high.
-The banks then spend 256 cycles writing their empty rule tables, so no
-lookup result appears until about 270 cycles after reset ends, and keys sent
-before then wait in the lanes. Change the test inputs only while ``rst_n`` is
-low, and keep ``rst_n`` low for at least eight cycles after they return to 0
-(see Interface, Reset).
+synchronizes it in two flops. It needs no timing relation to ``clk``, and the
+block bounds its own wire from the pin to the first flop to one period.
+``rst_n`` must be low for at least 16 cycles of a running ``clk``.
 
-Modes and test
---------------
+From the fourth rising edge after ``rst_n`` falls, ``key_credit`` and
+``res_valid`` are low and keys are ignored. The parser must clear its credit
+count while ``rst_n`` is low. Counting the first rising edge with ``rst_n``
+high as edge 1, each lane returns its eight credits in eight consecutive
+cycles, the first from edge 8 or edge 9, so a parser that leaves reset up to
+four cycles after ``rst_n`` rises sees every one. The banks then write
+their empty rule tables for 256 cycles, so no lookup result appears until
+about 270 cycles after reset ends, and keys sent before then wait in the
+lanes (see Interface, Reset, and Interface, Key credit link).
 
-==========  ===============  ======================  =====================  =========
-Mode        ``test_mode``    ``test_scan_enable``    ``test_bist_mode``     ``clk``
-==========  ===============  ======================  =====================  =========
-``func``    0                0                       0                      1.0 GHz
-``shift``   1                1                       0                      100 MHz
-``bist``    0                0                       1                      1.0 GHz
-==========  ===============  ======================  =====================  =========
+Test inputs
+-----------
 
-The test inputs are static in each mode. While ``test_mode`` or
-``test_bist_mode`` is high, ``key_credit`` and ``res_valid`` stay low.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 18 12 26
 
-Scan has four chains, from ``test_scan_in[k]`` to ``test_scan_out[k]``, each
-running through the block's own segment and then all four banks. Each chain
-holds about 8,000 flops (estimate), and the chains are within 10% of each
-other. Capture is applied at 100 MHz. The chain order of the routed netlist
-is handed off with it as the scan map.
+   * - Mode
+     - ``test_mode``
+     - ``test_scan_enable``
+     - ``test_bist_mode``
+     - ``clk``
+     - What runs
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - 1.0 GHz
+     - classification
+   * - ``shift``
+     - 1
+     - 1
+     - 0
+     - 100 MHz
+     - the four scan chains shift
+   * - ``bist``
+     - 0
+     - 0
+     - 1
+     - 1.0 GHz
+     - memory BIST march
 
-Memory BIST is started with the sequence of Interface, Memory BIST and ends
-about 2,600 cycles after ``test_bist_start``, within 6,000.
-``test_bist_fail`` has one bit per macro, mapped in that section. The macros
-hold test patterns afterwards, so the block needs a reset in ``func`` before
-use.
+``test_mode``, ``test_scan_enable`` and ``test_bist_mode`` are static in each
+mode. They reach the banks as buffered nets with no register, and each mode's
+constraints hold them by case analysis. They must change only while ``rst_n``
+is low, and ``rst_n`` must stay low for at least eight cycles after they
+return to 0, because the synchronizer and the reset registers are scan flops
+and hold shift data until ``rst_n`` has passed through them. Interface sets
+no order among the three. While ``test_mode`` or ``test_bist_mode`` is high,
+``key_credit`` and ``res_valid`` stay low.
 
-Power
------
+Scan capture (``test_mode`` high, ``test_scan_enable`` low) runs at the
+shift clock and has no constrained mode of its own, because its paths are the
+functional ones, timed at 1.0 GHz in ``func``. Each chain *k* runs from
+``test_scan_in[k]`` through the top's own segment *k* and then chain *k* of
+``u_bank0`` to ``u_bank3`` to ``test_scan_out[k]``. The routed netlists of
+``pimento_pce_route_2`` hold chains of 8,245 and 8,249 flops (run
+``netlist_checks_3``), and the chain order is given in Scan map.
+
+Memory BIST takes this order:
+
+#. Hold ``rst_n`` low and set ``test_bist_mode``.
+#. Release ``rst_n`` and wait at least 16 cycles.
+#. Drive ``test_bist_start`` high for at least one cycle.
+#. Wait for ``test_bist_done``, which rises less than 6,000 cycles after
+   ``test_bist_start`` (2,567 in the bench and in run ``netlist_checks_3``)
+   and stays high until reset. ``test_bist_fail`` is valid from then, one bit
+   per macro (see Interface, Memory BIST, and BIST map).
+#. Hold ``rst_n`` low, clear ``test_bist_mode``, and keep ``rst_n`` low for at
+   least 16 cycles and at least eight after ``test_bist_mode`` returns to 0.
+   The macros hold test patterns after the march, so this reset in ``func``
+   must come before the block classifies.
+
+Power and bumps
+---------------
 
 The block has one supply, ``VDD``, and its ground, ``VSS``, with no power
-domains. It is fed from the chip's M9 at bump sites at most 50 um apart on
-each rail, placed as the block's flow states. Its static drop limit is 1.5% of
-the supply from those sites to its banks and own cells, and 0.5% inside each
-bank. The chip's drop down to the sites comes on top and is the chip's own.
-The drop over both levels together is not yet checked (see Design review,
-R2-3).
+domains. The bumps are its supply pins, on M9. The pads are 16 um square, no
+two of them closer than 8 um, and each lands on the M9 straps of its rail
+under it. VDD columns alternate with VSS columns. A VDD and a VSS column
+stand with their pads 1.2 um apart either side of the banks' middle and take
+alternate rows, 50 um apart in each column and staggered by 25 um. A second
+pair stands either side of the register files' middle, and the other columns
+stand 24 to 25.4 um apart out to the die's edges, with a bump on every row,
+25 um apart. The floorplan places the columns by the banks and register
+files it finds, which gives 260 bumps on the outline of Specification,
+Floorplan (commit 1f91dea), and gave 280 on the outline of
+``pimento_pce_route_2``. The derivation is in Specification, Power grid and
+IR drop. The SRAM budgets add up to 156 mW (see Specification, Memories).
 
-The SRAM budgets add up to 156 mW (4 mW for each of 32 ``fakeram_256x128``,
-1.5 mW for each of 16 ``fakeram7_256x32`` and 1 mW for each of 4
-``fakeregfile_32x46``). The block's total power comes from the testbench's
-workload run on the routed netlist, which has not been run yet.
+The static drop limit is 2% of the supply per rail, 14 mV at the typical
+corner's 0.7 V, shared out as 1.5% in the top, from the bumps to the banks'
+pins and the top's own cells, and 0.5% inside each bank. The chip's drop down
+to the bumps comes on top and is the chip's own. The figures so far are
+these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - power in the bench's workload, TT
+     - 388.7 mW, 555 mA a rail (estimate)
+     - ``pimento_pce_route_2``, sign-off
+   * - top, old grid, sign-off's drop check
+     - 6.85% VDD, 7.22% VSS against 1.5%
+     - ``pimento_pce_route_2``
+   * - top, new grid, the flow's own analysis on the placed database
+     - 0.93% VDD, 1.10% VSS against 1.5%
+     - ``pimento_pce_grid_1``
+   * - both levels at each bank's pins
+     - 5.50 to 6.15% VDD, 8.42 to 9.21% VSS against 2%
+     - ``pimento_pce_route_2`` with ``pce_bank_route_2``
+   * - inside the partition, sign-off
+     - 0.27% VDD, 0.28% VSS against 0.5%
+     - ``pce_bank_route_5``
+
+The new grid has not been routed, and sign-off's drop check has not run on
+it.
 
 Floorplan and routing
 ---------------------
 
-The outline is a portrait rectangle of 328.37 x 502.47 um (see Specification,
-Floorplan). Keys, ``clk`` and ``rst_n`` are on the west edge, results on the
-east edge and test ports on the south edge, on M4 and M6. The block routes
-signals on M1 to M7 and its power grid reaches M9, so no chip signal can cross
-it. Chip wires must pass around it. The flow records the final outline and
-pin places with its runs.
+The outline and the places of the banks are given in Specification,
+Floorplan. Its die of 328.37 x 502.47 um has been placed but not routed, and
+the last routed top, ``pimento_pce_route_2``, measures 354.73 x 500.31 um.
 
-Hand-off views are the GDS, LEF, slow and fast Liberty, netlist, SPEF and the
-constraints of each mode, all built by the repository's Makefile.
+Keys, ``clk`` and ``rst_n`` are on the west edge on M4, each lane's keys
+beside its FIFO with lane 0 at the north end and ``clk`` and ``rst_n`` at the
+middle. Results are on the east edge on M4 over the output stage's span, lane
+0 at the north end, and the test ports are on the south edge on M5 under the
+spine. The block routes signals on M2 to M7 and its supply grid reaches M9,
+so no chip signal can cross it, and chip wires must pass around it.
+
+Partition budgets
+-----------------
+
+Two single-cycle paths cross the partition's boundary (see Specification,
+Timing budgets, and Design review). DR-1, the request path, runs from the
+request registers in the top through the resolver and the index select into
+the way input registers of a bank. DR-2, the return path, runs from a bank's
+read and hit registers through the way select into the top's return
+register. The partition's budgets split each of them, and the credits and
+the BIST handshake run from register to register.
+
+Inside ``pce_bank`` the figures are the worst slack of sign-off's endpoints
+whose path starts or ends at the ports, setup at SS in ``func`` and ``bist``
+and hold at FF in every mode (run ``pce_bank_route_5``). The flat figures
+are those of the last flat timing, of the top of ``pimento_pce_route_2`` with
+four copies of the partition of ``pce_bank_route_2``, before the request
+registers were copied beside each bank. Flat timing reports these two paths
+by name and no other port of the partition, and it has not been run on
+``pce_bank_route_5``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 14 14 30
+
+   * - Ports
+     - Budget (ps)
+     - Setup in ``pce_bank`` (ps)
+     - Hold in ``pce_bank`` (ps)
+     - Flat (ps)
+   * - ``req_valid``, ``req_key``, ``req_index``, ``req_slot``
+     - 350 input delay
+     - -7.3
+     - +13.1
+     - DR-1: setup -907.0 at SS in ``func``, hold +33.3 at FF
+   * - ``rst_n``
+     - 350 input delay
+     - +77.0
+     - +8.8
+     - not reported
+   * - ``ret_*``
+     - 350 output delay
+     - -25.2
+     - +77.0
+     - DR-2: setup +10.8 at SS, hold -111.2 at SS and -68.8 at FF
+   * - ``req_credit``
+     - 500 output delay, register to register
+     - +212.4
+     - +118.0
+     - not reported
+   * - ``test_bist_start``
+     - 500 input delay, register to register
+     - +104.4
+     - +24.6
+     - not reported
+   * - ``test_bist_done``, ``test_bist_fail``
+     - 500 output delay, register to register
+     - +195.8
+     - +73.6
+     - not reported
+
+In ``pce_bank_route_5`` setup misses on 3 endpoints of the request path, the
+worst from ``req_valid[3]`` into ``g_way[0].u_way/word[12]``, and on 7 of the
+340 output endpoints, from ``g_way[0].u_way/select[0]`` to ``ret_rule``. In
+flat timing, DR-1 missed setup by 907.0 ps from the lanes' request registers
+into ``u_bank0``'s grant registers, which the top's tree clocked 101 to
+169 ps ahead of the lanes, and DR-2 missed hold by the same skew. Those flat
+figures rest on a layout with 103,251 routing violations.
+
+Estimates
+---------
+
+The macros' Liberty has a typical view only (0.7 V, 25 C), with 218 ps from
+clock to read data and 50 ps of setup and hold on every input, and it is used
+at every corner with a 10% derate (see Specification, Memories). These rest
+on it and are estimates:
+
+- Every setup and hold figure at SS and FF of a path that starts or ends at
+  a macro, in both levels' sign-off and in flat timing. Among them are the
+  bank's compare cycle and the hold at the macros' inputs.
+- The power in the bench's workload (388.7 mW) and the currents and static
+  drops drawn from it.
+
+The derate does not reach the level above through the timing views, which
+hold no derate.
