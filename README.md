@@ -190,8 +190,8 @@ sign-off is the installed `signoff` command, which the project configures in
 | `make bank-clocks`, `make top-clocks` | insertion delay and skew, one corner a session, and the partitions' registers against the top's |
 | `make netlist-checks` | scan shift, four-state reset, BIST with planted faults and macro paths on the final netlists |
 | `make flat-timing`, `make ir-levels`, `make layout-figures` | flat timing of both levels, the drop across both levels, and the figures sign-off does not measure |
-| `make bank-abstract`, `make top-abstract` | LEF and Liberty of each level, one corner a session |
-| `make views` | hand-off views of both levels |
+| `make bank-abstract`, `make top-abstract` | the flow's LEF and Liberty of each level for the level above, one corner a session |
+| `make views` | hand-off views of both levels in `build/views/`, from the final databases and the two sign-off runs (Integration notes, Views) |
 | `make signoff` | both levels from a clean build to GDS, sign-off of each with `--record`, and the project's own checks |
 
 `build/` holds every result and is not committed. `make signoff` has not yet
