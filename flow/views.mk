@@ -32,9 +32,9 @@ VIEWS_TOP_FILES = $(addprefix $(VIEWS_TOP)/,pimento_pce.gds pimento_pce.lef pime
 views: views-bank views-top
 	@cd $(VIEWS) && find . -path ./logs -prune -o -type f -printf '%10s  %p\n' | sort -k2
 
-views-bank: $(VIEWS_BANK_FILES) views-bank-sdc
+views-bank: $(VIEWS_BANK_FILES) $(VIEWS_BANK)/names.log views-bank-sdc
 
-views-top: $(VIEWS_TOP_FILES) views-top-sdc
+views-top: $(VIEWS_TOP_FILES) $(VIEWS_TOP)/names.log views-top-sdc
 
 # missing inputs
 $(addprefix $(BANK_RESULTS)/6_final.,gds v) $(addprefix $(TOP_RESULTS)/6_final.,gds v):
@@ -78,15 +78,28 @@ $(VIEWS_BANK)/pce_bank_%.spef: $(VIEWS_BANK)/inputs.txt
 
 # LEF and Liberty come from sign-off's export of the database, which the SPEF's names match.
 $(VIEWS_BANK)/pce_bank_%.lib: BANK_CORES = $(VIEWS_CORES)
-$(VIEWS_BANK)/pce_bank_%.lib: $(VIEWS_BANK)/pce_bank_%.spef constraints/pce_bank_view.sdc constraints/pce_bank_ports.sdc flow/common/write_abstract.tcl
+$(VIEWS_BANK)/pce_bank_%.lib: $(VIEWS_BANK)/inputs.txt constraints/pce_bank_view.sdc constraints/pce_bank_ports.sdc flow/common/write_abstract.tcl
 	$(PYTHON) scripts/sdc_sources.py --forbid set_driving_cell --forbid set_drive constraints/pce_bank_view.sdc
 	$(BANK_RUN)/write_abstract.tcl LOG_DIR=$(VIEWS)/logs RUN_LOG_NAME_STEM=pce_bank_$* \
 		PCE_VIEW_CORNER=$* PCE_VIEW_SDC=$(CURDIR)/constraints/pce_bank_view.sdc \
-		PCE_VIEW_ODB=$(VIEWS_BANK_SIGNOFF)/layout/final.odb PCE_VIEW_SPEF=$< PCE_ABSTRACT=$(VIEWS_BANK)
+		PCE_VIEW_ODB=$(VIEWS_BANK_SIGNOFF)/layout/final.odb \
+		PCE_VIEW_SPEF=$(VIEWS_BANK_SIGNOFF)/parasitics/$(extraction_$*).spef PCE_ABSTRACT=$(VIEWS_BANK)
 
 # the slow session writes the LEF as well
 $(VIEWS_BANK)/pce_bank.lef: $(VIEWS_BANK)/pce_bank_slow.lib
 	@test -s $@ || { echo "views: $@ is missing; the slow session writes it with $<, so remove that and run again" >&2; exit 1; }
+
+# The handed-off netlist and SPEF are read together in OpenSTA, at the slow corner's libraries,
+# and any name of the SPEF that the netlist lacks fails the views.
+$(VIEWS_BANK)/names.log: BANK_CORES = $(VIEWS_CORES)
+$(VIEWS_BANK)/names.log: $(VIEWS_BANK)/pce_bank.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BANK)/pce_bank_$(corner).spef) scripts/views_names.tcl
+	@libs=$$($(BANK_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); test -n "$$libs" || exit 1; \
+	PCE_LIBS="$$libs" PCE_NETLIST=$< PCE_TOP=pce_bank PCE_SPEFS="$(filter %.spef,$^)" \
+		$(STA) -no_init -no_splash -threads $(VIEWS_CORES) -exit scripts/views_names.tcl > $@.new 2>&1; \
+	grep -q '^views_names: 3 SPEF files read' $@.new || { echo "views: the name check of pce_bank stopped, see $@.new" >&2; exit 1; }; \
+	missing=$$(grep -c 'Warning.*\.spef' $@.new); \
+	test $$missing -eq 0 || { echo "views: $$missing warnings on pce_bank's SPEF against its netlist, see $@.new" >&2; exit 1; }; \
+	mv $@.new $@
 
 views-bank-sdc:
 	@mkdir -p $(VIEWS_BANK)/constraints
@@ -108,14 +121,26 @@ $(VIEWS_TOP)/pimento_pce_%.spef: $(VIEWS_TOP)/inputs.txt
 
 $(VIEWS_TOP)/pimento_pce_%.lib: TOP_CORES = $(VIEWS_CORES)
 $(VIEWS_TOP)/pimento_pce_%.lib: TOP_BANK_ABSTRACT = $(VIEWS_BANK)
-$(VIEWS_TOP)/pimento_pce_%.lib: $(VIEWS_TOP)/pimento_pce_%.spef $(VIEWS_BANK)/pce_bank_%.lib constraints/pimento_pce_view.sdc constraints/pimento_pce_ports.sdc flow/common/write_abstract.tcl
+$(VIEWS_TOP)/pimento_pce_%.lib: $(VIEWS_TOP)/inputs.txt $(VIEWS_BANK)/pce_bank_%.lib constraints/pimento_pce_view.sdc constraints/pimento_pce_ports.sdc flow/common/write_abstract.tcl
 	$(PYTHON) scripts/sdc_sources.py --forbid set_driving_cell --forbid set_drive constraints/pimento_pce_view.sdc
 	$(TOP_RUN)/common/write_abstract.tcl LOG_DIR=$(VIEWS)/logs RUN_LOG_NAME_STEM=pimento_pce_$* \
 		PCE_VIEW_CORNER=$* PCE_VIEW_SDC=$(CURDIR)/constraints/pimento_pce_view.sdc \
-		PCE_VIEW_ODB=$(VIEWS_TOP_SIGNOFF)/layout/final.odb PCE_VIEW_SPEF=$< PCE_ABSTRACT=$(VIEWS_TOP)
+		PCE_VIEW_ODB=$(VIEWS_TOP_SIGNOFF)/layout/final.odb \
+		PCE_VIEW_SPEF=$(VIEWS_TOP_SIGNOFF)/parasitics/$(extraction_$*).spef PCE_ABSTRACT=$(VIEWS_TOP)
 
 $(VIEWS_TOP)/pimento_pce.lef: $(VIEWS_TOP)/pimento_pce_slow.lib
 	@test -s $@ || { echo "views: $@ is missing; the slow session writes it with $<, so remove that and run again" >&2; exit 1; }
+
+$(VIEWS_TOP)/names.log: TOP_CORES = $(VIEWS_CORES)
+$(VIEWS_TOP)/names.log: TOP_BANK_ABSTRACT = $(VIEWS_BANK)
+$(VIEWS_TOP)/names.log: $(VIEWS_TOP)/pimento_pce.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP)/pimento_pce_$(corner).spef) $(VIEWS_BANK)/pce_bank_slow.lib scripts/views_names.tcl
+	@libs=$$($(TOP_FLOW) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); test -n "$$libs" || exit 1; \
+	PCE_LIBS="$$libs" PCE_NETLIST=$< PCE_TOP=pimento_pce PCE_SPEFS="$(filter %.spef,$^)" \
+		$(STA) -no_init -no_splash -threads $(VIEWS_CORES) -exit scripts/views_names.tcl > $@.new 2>&1; \
+	grep -q '^views_names: 3 SPEF files read' $@.new || { echo "views: the name check of pimento_pce stopped, see $@.new" >&2; exit 1; }; \
+	missing=$$(grep -c 'Warning.*\.spef' $@.new); \
+	test $$missing -eq 0 || { echo "views: $$missing warnings on pimento_pce's SPEF against its netlist, see $@.new" >&2; exit 1; }; \
+	mv $@.new $@
 
 views-top-sdc:
 	@mkdir -p $(VIEWS_TOP)/constraints
