@@ -24,7 +24,9 @@ databases of the build folder and the whole sign-off run of each level
 ``VIEWS_TOP_SIGNOFF``). The sign-off run must be of the same final netlist,
 byte for byte. A missing database, netlist or sign-off file stops the target
 with the name of what is missing, and a change of any input rebuilds every
-view of its level. ``make signoff`` ends with ``make views``.
+view of its level. The target then reads each level's netlist with its three
+SPEF files in OpenSTA and stops on any SPEF name that the netlist lacks.
+``make signoff`` ends with ``make views``.
 
 .. list-table::
    :header-rows: 1
