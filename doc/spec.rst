@@ -724,17 +724,19 @@ Top
    * - key pins and FIFOs
      - west edge, one lane over each half of an outer bank, lane 0 at the
        north end to lane 3 at the south end, each lane's FIFO in a
-       22.57 x 57.92 um region beside its pins
+       24.03 x 57.92 um region beside its pins
    * - cache
-     - a band of 45.52 x 90.99 um from the west edge, centered on the
-       middle channel, a copy's width and a halo short of the banks
+     - a band of 59.02 x 89.10 um from the west edge, centered on the
+       middle channel, a copy's width and a halo short of the banks, cut
+       into eight strips of 16 key bits, bits 127 to 112 at the north, with
+       the rest of the cache between the two halves
    * - lanes, reorder buffers, return registers, configuration
      - the spine beside ``u_bank1`` and ``u_bank2``, around the cache, with
        the reorder register files just north and south of the cache
    * - request copies
-     - a region along each bank's pin edge, 17.93 um wide over the full
-       height of an outer bank, and 26.73 um wide beside an inner bank from
-       the cache band to the bank's far end (80.46 um), clear of the register
+     - a region along each bank's pin edge, 4.43 um wide over the full
+       height of an outer bank, and 6.53 um wide beside an inner bank from
+       the cache band to the bank's far end (81.41 um), clear of the register
        files
    * - ``clk``, ``rst_n``
      - middle of the west edge
@@ -757,11 +759,17 @@ cells of the spine.
 
 The cache is given a band of its own at 50% fill, across the spine from the
 west edge and no taller than its area needs, so that its compare stays
-together and is not spread along the spine. Between the band and the banks
+together and is not spread along the spine. The compare and the insert
+select are built as eight slices of 16 key bits (see Units), and the band is
+cut into eight strips, stacked in the order of the banks' pins, high bits to
+the north. A strip holds its slice, the entry registers of its bits and the
+return registers of its value and mask bits, so that no entry net leaves its
+strip. The rest of the cache (the final reduction, the words, the LRU order
+and the return select) takes a strip between the two halves. Each strip is
+as tall as its share of the cache's cell area. Between the band and the banks
 a column a copy's width wide is left free, and the copies beside the inner
-banks stop at the band. The return registers and the configuration unit,
-which read every returned rule, stand in that column beside the cache, and
-so do the buffers that repair adds on the cache's and the copies' nets.
+banks stop at the band. The configuration unit and the buffers that repair
+adds on the cache's and the copies' nets stand in that column.
 
 The regions of the FIFOs, the cache, the output stage and the request copies
 each hold their part's cells and no others in global placement. Each region
@@ -801,21 +809,22 @@ alone):
      - Value
      - From
    * - cells after the scan swap
-     - 12,217 um2
-     - FIFOs 515.0 each, request copies 848.2 each, cache 1,483.3, middle
-       parts 4,641.4, output stage 639.0
+     - 12,410 um2
+     - FIFOs 548.7 each, request copies 208.7 each, cache with the return
+       registers of the value and mask bits 1,882.1, middle parts 4,862.4,
+       output stage 639.0
    * - growth to the routed cells
      - 1.22
      - 9,354 to 11,425 um2 in ``pimento_pce_route_2``
    * - nets across the middle, at the cache's north and south edges
-     - 2,233 and 2,141
+     - 2,373 and 2,281
      - each net's parts, north or south of the middle
    * - nets through the cache (estimate)
-     - 3,970
+     - 4,146
      - all nets between the halves, half of those between a half and the
        middle parts, half of the cache's nets with three pins or more
    * - nets passing an inner bank
-     - 385 north, 371 south
+     - 329 north, 315 south
      - nets whose only pins in their half are on the outer bank
    * - middle channel
      - 11.61 um
@@ -824,10 +833,10 @@ alone):
      - 2.97 um
      - two row halos, 130 tracks
    * - spine for the worst cut
-     - 83.30 um
-     - (3,970 - 130) / 46.1
+     - 87.14 um
+     - (4,146 - 130) / 46.1
    * - spine for the middle parts
-     - 53.93 um
+     - 59.39 um
      - middle parts and cache x 1.22 at 0.55 over 251.91 um
    * - spine within the die goal
      - 64.53 um
@@ -837,24 +846,30 @@ alone):
      - 9.56 um
      - 639.0 um2 x 1.22 at 0.55 over 191.84 um in bands, and the halo
    * - cache band
-     - 90.99 um
-     - 1,483.3 um2 x 1.22 at 0.50 in bands, across the spine less a halo
-       and an outer copy's width, 45.52 um
+     - 89.10 um
+     - 1,882.1 um2 x 1.22 at 0.50 in bands, across the spine less a halo
+       and an outer copy's width, 59.02 um
    * - request copies, FIFOs
-     - 17.93 um, 22.57 um
+     - 4.43 um, 24.03 um
      - each part x 1.22 at 0.55 in bands, over a bank's height or half of
        it less the halos
    * - request copies beside the inner banks
-     - 26.73 um
+     - 6.53 um
      - the same over the bank's height less the cache band's overlap,
-       (90.99 - 11.61) / 2, that is 80.46 um
+       (89.10 - 11.61) / 2, that is 81.41 um
 
-The spine is the widest that the die goal allows, 18.8 um short of what the
+The spine is the widest that the die goal allows, 22.6 um short of what the
 estimate for the cut through the cache asks. The estimate counts more than
-placement gives: in the placed top before the request copies, 3,440 nets
-crossed the spine at the cache's middle against 3,007 tracks there, and
-global routing overflowed there (run ``pimento_pce_floorplan_trial_4``). The
-cut through the cache is therefore the floorplan's limit.
+placement gives. With the cache in one band, 3,038 placed nets crossed the
+middle channel, 1,004 of them the cache's entry nets, and the trial global
+route overflowed 42,743 times at the platform's reserve (run
+``pimento_pce_floorplan_trial_11``). With the cache in strips, 2,648 placed
+nets cross there, 76 of them entry nets, and the trial global route
+overflows 13,742 times, most of it horizontal beside the inner banks' pin
+edges and vertical between the cache band and the banks at the middle
+channel (run ``pimento_pce_floorplan_trial_12``). The cut through the cache
+is still the floorplan's limit, and the top does not yet route at the
+platform's reserve within the die goal.
 
 Layers
 ~~~~~~
