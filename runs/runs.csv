@@ -71,3 +71,8 @@ pimento_pce_floorplan_trial_9,pimento_pce,global_route_placed,,,,23826,,,,c2300c
 pimento_pce_floorplan_trial_10,pimento_pce,place_spine_72.5,-564.6,-436904.8,-18.9,,,13606.3,80076,1d2d336
 pimento_pce_floorplan_trial_10,pimento_pce,global_route_placed_spine_72.5,,,,14296,,,,1d2d336
 pimento_pce_cache_slice,pimento_pce,synth,,,,,,8874.2,57422,2cf2bbc
+pce_bank_eco_3,pce_bank,signoff_timing,-104.7,,11.3,,0,,,4a6f99a
+pimento_pce_floorplan_trial_11,pimento_pce,place,-342.8,-442072.2,-16.3,,,11706.1,65264,8a98901
+pimento_pce_floorplan_trial_11,pimento_pce,global_route_placed,,,,42743,,,,8a98901
+pimento_pce_floorplan_trial_12,pimento_pce,place,-361.4,-426315.1,-18.4,,,11638.9,65080,fe459ce
+pimento_pce_floorplan_trial_12,pimento_pce,global_route_placed,,,,13742,,,,fe459ce
