@@ -19,6 +19,7 @@
     "rtl/pce_rule_cache.v",
     "rtl/pce_rob.v",
     "rtl/pce_result_out.v",
+    "rtl/pce_answer_slice.v",
     "rtl/pce_config.v",
     "rtl/pce_bist_ctrl.v",
     "rtl/pimento_pce.v"

@@ -122,7 +122,8 @@ module pce_config (
   reg [4:0]  held_slot;
 
   wire start = capture & (to_bank | position_opcode);
-  wire bank_answer = |(return_valid & {return_kind[7:6] == `PCE_KIND_CONFIG, return_kind[5:4] == `PCE_KIND_CONFIG, return_kind[3:2] == `PCE_KIND_CONFIG, return_kind[1:0] == `PCE_KIND_CONFIG});
+  wire [3:0] config_return = return_valid & {return_kind[7:6] == `PCE_KIND_CONFIG, return_kind[5:4] == `PCE_KIND_CONFIG, return_kind[3:2] == `PCE_KIND_CONFIG, return_kind[1:0] == `PCE_KIND_CONFIG};
+  wire bank_answer = |config_return;
 
   // a position write waits until every issued request has returned
   wire apply = position_pending & (&lane_quiet);
@@ -187,6 +188,7 @@ module pce_config (
   assign bank_q = ~bank_n;
 
   genvar g;
+  genvar r;
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_bucket
@@ -235,19 +237,57 @@ module pce_config (
   // answer word of a bank's configuration return, one part of its rule. the
   // select runs on the inverted rule. at most one part of one return is
   // selected, and the word is used only when one is, so this is exact.
-  reg  [31:0] rule_part_n;
-  wire [31:0] rule_part = ~rule_part_n;
+  wire [15:0]  value_enable;
+  wire [15:0]  mask_enable;
+  wire [127:0] slice_part_n;
+  reg  [31:0]  word_part_n;
+  reg  [31:0]  rule_part_n;
+  wire [31:0]  rule_part = ~rule_part_n;
 
+  // parts 0 to 3 are the value words, 4 to 7 the mask words and 8 the action word
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_word
+      assign value_enable[4*g +: 4] = config_return & {4{held_part == g}};
+      assign mask_enable[4*g +: 4] = config_return & {4{held_part == g + 4}};
+    end
+  endgenerate
+
+  // value and mask bits in slices of 16, slice s on bits 16*s to 16*s + 15
+  generate
+    for (g = 0; g < 8; g = g + 1) begin : g_answer
+      wire [63:0] value_n;
+      wire [63:0] mask_n;
+
+      for (r = 0; r < 4; r = r + 1) begin : g_return
+        assign value_n[16*r +: 16] = return_rule_n[288*r + 160 + 16*g +: 16];
+        assign mask_n[16*r +: 16] = return_rule_n[288*r + 32 + 16*g +: 16];
+      end
+
+      pce_answer_slice #(
+        .WIDTH (16)
+      ) u_part (
+        .return_value_n (value_n),
+        .return_mask_n  (mask_n),
+        .value_enable   (value_enable[4*(g/2) +: 4]),
+        .mask_enable    (mask_enable[4*(g/2) +: 4]),
+        .part_n         (slice_part_n[16*g +: 16])
+      );
+    end
+  endgenerate
+
+  // action word, then the slices into the low or high half of the part
   always @* begin : answer_select
     integer b;
-    integer j;
-    rule_part_n = 32'd0;
+    integer n;
+    word_part_n = 32'd0;
     for (b = 0; b < 4; b = b + 1) begin
-      for (j = 0; j < 9; j = j + 1) begin
-        if (return_valid[b] & (return_kind[2*b +: 2] == `PCE_KIND_CONFIG) & (held_part == j[3:0])) begin
-          rule_part_n = rule_part_n | return_rule_n[288*b + 32*((j < 4) ? (j + 5) : ((j < 8) ? (j - 3) : 0)) +: 32];
-        end
+      if (config_return[b] & (held_part == 4'd8)) begin
+        word_part_n = word_part_n | return_rule_n[288*b +: 32];
       end
+    end
+    rule_part_n = word_part_n;
+    for (n = 0; n < 8; n = n + 1) begin
+      rule_part_n[16*(n % 2) +: 16] = rule_part_n[16*(n % 2) +: 16] | slice_part_n[16*n +: 16];
     end
   end
 
