@@ -25,18 +25,30 @@ sim: $(TB_BINARY)
 	done < $(TB_BUILD)/plusargs.txt; \
 	exit $$status
 
+# A unit proven equal to its version at an earlier commit (tb/equiv.tcl), registers paired by
+# name: $(call equiv_run,folder,module,commit,sources).
+define equiv_run
+	mkdir -p $(BUILD)/$(1)
+	git show $(3):rtl/$(2).v > $(BUILD)/$(1)/$(2)_reference.v
+	@yosys -q -l $(BUILD)/$(1)/$(1).log -c tb/equiv.tcl -- \
+	  $(2) $(BUILD)/$(1)/$(2)_reference.v $(4) > /dev/null 2>&1; \
+	  status=$$?; \
+	  grep -E '^Proved|^Found [0-9]+ \$$equiv|are proven|Unproven|successfully proven|^ERROR' $(BUILD)/$(1)/$(1).log; \
+	  exit $$status
+endef
+
 # the cache against its last version before the bit slices
-CACHE_EQUIV_BUILD = $(BUILD)/cache_equiv
 CACHE_EQUIV_REFERENCE ?= 8a98901
 CACHE_EQUIV_RTL ?= rtl/pce_cache_slice.v rtl/pce_rule_cache.v
 
-.PHONY: cache-equiv
+# the configuration unit against its last version before the answer slices
+CONFIG_EQUIV_REFERENCE ?= 6915e6d
+CONFIG_EQUIV_RTL ?= rtl/pce_answer_slice.v rtl/pce_config.v
+
+.PHONY: cache-equiv config-equiv
 
 cache-equiv:
-	mkdir -p $(CACHE_EQUIV_BUILD)
-	git show $(CACHE_EQUIV_REFERENCE):rtl/pce_rule_cache.v > $(CACHE_EQUIV_BUILD)/pce_rule_cache_reference.v
-	@yosys -q -l $(CACHE_EQUIV_BUILD)/cache_equiv.log -c tb/cache_equiv.tcl -- \
-	  $(CACHE_EQUIV_BUILD)/pce_rule_cache_reference.v $(CACHE_EQUIV_RTL) > /dev/null 2>&1; \
-	  status=$$?; \
-	  grep -E '^Proved|^Found [0-9]+ \$$equiv|are proven|Unproven|successfully proven|^ERROR' $(CACHE_EQUIV_BUILD)/cache_equiv.log; \
-	  exit $$status
+	$(call equiv_run,cache_equiv,pce_rule_cache,$(CACHE_EQUIV_REFERENCE),$(CACHE_EQUIV_RTL))
+
+config-equiv:
+	$(call equiv_run,config_equiv,pce_config,$(CONFIG_EQUIV_REFERENCE),$(CONFIG_EQUIV_RTL))

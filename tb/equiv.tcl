@@ -1,9 +1,9 @@
-lassign $argv reference
-set sources [lrange $argv 1 end]
+lassign $argv unit reference
+set sources [lrange $argv 2 end]
 
-# the cache as it was before the bit slices, under a name of its own
+# the unit as it was before the change, under a name of its own
 yosys read_verilog -Irtl $reference
-yosys rename pce_rule_cache pce_rule_cache_reference
+yosys rename $unit ${unit}_reference
 
 yosys read_verilog -Irtl {*}$sources
 yosys read_verilog rtl/pce_clock_gate.v tb/cells/ICGx1_ASAP7_75t_R.v
@@ -12,11 +12,11 @@ yosys flatten
 
 # The clock gate's latch is turned into a register, because the SAT models of the equivalence
 # passes take no latches. Both sides get the same gate, and the proof ignores clocks, so every
-# entry register is compared as if it loaded in every cycle.
+# gated register is compared as if it loaded in every cycle.
 yosys async2sync
 yosys opt_clean
 
-yosys equiv_make pce_rule_cache_reference pce_rule_cache equiv
+yosys equiv_make ${unit}_reference $unit equiv
 yosys hierarchy -top equiv
 yosys equiv_simple -seq 5
 yosys equiv_induct
