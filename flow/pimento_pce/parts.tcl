@@ -30,13 +30,16 @@ proc part_of_name {name} {
 }
 
 # The cache's compare and insert select are built in slices of 16 key bits, which are stacked
-# across its band. A strip holds its slice, the entry registers of its bits and the return
-# registers of its value and mask bits.
+# across its band. A strip holds its slice, the entry registers of its bits, the return
+# registers of its value and mask bits and the configuration unit's answer slice on those bits.
 set ::cache_strips 8
 set ::cache_strip_bits 16
 
 proc cache_strip {name} {
   if {[regexp {^u_cache/g_slice\[([0-9]+)\]\.u_slice/} $name -> slice]} {
+    return $slice
+  }
+  if {[regexp {^u_config/g_answer\[([0-9]+)\]\.u_part/} $name -> slice]} {
     return $slice
   }
   if {[regexp {^u_cache/g_store\[[0-3]\]\.(one_n|zero_n)\[([0-9]+)\]} $name -> form bit]} {
