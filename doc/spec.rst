@@ -198,6 +198,12 @@ Units
        drain that precedes a position write. The drain also waits for every
        lane's lookup register to empty, because that register holds a target
        bank selected with the positions in force when the key loaded.
+   * - ``pce_answer_slice``
+     - 8
+     - The configuration unit's select of a returned value or mask word
+       for 16 value and mask bits of every return. Each slice reads only the
+       return registers of one cache strip, so the floorplan can place it in
+       that strip. The action word and the final OR stay in ``pce_config``.
    * - ``pce_bist_ctrl``
      - 1
      - Starts every BIST engine, runs the march of the four reorder macros,
@@ -764,12 +770,14 @@ select are built as eight slices of 16 key bits (see Units), and the band is
 cut into eight strips, stacked in the order of the banks' pins, high bits to
 the north. A strip holds its slice, the entry registers of its bits and the
 return registers of its value and mask bits, so that no entry net leaves its
-strip. The rest of the cache (the final reduction, the words, the LRU order
-and the return select) takes a strip between the two halves. Each strip is
-as tall as its share of the cache's cell area. Between the band and the banks
-a column a copy's width wide is left free, and the copies beside the inner
-banks stop at the band. The configuration unit and the buffers that repair
-adds on the cache's and the copies' nets stand in that column.
+strip. The configuration unit's answer slice on the same bits joins the
+strip, because it reads those return registers. The rest of the cache (the
+final reduction, the words, the LRU order and the return select) takes a
+strip between the two halves. Each strip is as tall as its share of the
+cell area. Between the band and the banks a column a copy's width wide is
+left free, and the copies beside the inner banks stop at the band. The rest
+of the configuration unit and the buffers that repair adds on the cache's
+and the copies' nets stand in that column.
 
 The regions of the FIFOs, the cache, the output stage and the request copies
 each hold their part's cells and no others in global placement. Each region
