@@ -71,3 +71,4 @@ pimento_pce_floorplan_trial_9,pimento_pce,global_route_placed,,,,23826,,,,c2300c
 pimento_pce_floorplan_trial_10,pimento_pce,place_spine_72.5,-564.6,-436904.8,-18.9,,,13606.3,80076,1d2d336
 pimento_pce_floorplan_trial_10,pimento_pce,global_route_placed_spine_72.5,,,,14296,,,,1d2d336
 pimento_pce_cache_slice,pimento_pce,synth,,,,,,8874.2,57422,2cf2bbc
+pimento_pce_answer_slice,pimento_pce,synth,,,,,,8821.5,57003,faa822f
