@@ -76,3 +76,4 @@ pimento_pce_floorplan_trial_11,pimento_pce,place,-342.8,-442072.2,-16.3,,,11706.
 pimento_pce_floorplan_trial_11,pimento_pce,global_route_placed,,,,42743,,,,8a98901
 pimento_pce_floorplan_trial_12,pimento_pce,place,-361.4,-426315.1,-18.4,,,11638.9,65080,fe459ce
 pimento_pce_floorplan_trial_12,pimento_pce,global_route_placed,,,,13742,,,,fe459ce
+pimento_pce_answer_slice,pimento_pce,synth,,,,,,8821.5,57003,faa822f
