@@ -62,6 +62,7 @@ proc unit_of {name} {
     {^u_cache/g_store}                           "cache entries"
     {^u_cache/}                                  "cache logic"
     {^u_config/g_bucket}                         "bucket positions"
+    {^u_config/g_answer}                         "answer slices"
     {^u_config/}                                 "configuration"
     {^ret_}                                      "return registers"
     {^u_result/}                                 "output stage"
