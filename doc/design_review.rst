@@ -269,11 +269,12 @@ commit cd86474.
        middle cut, the floorplan's limit, gains about 112 position nets and
        32 index nets.
      - moderate
-     - None yet. The floorplan's cut count is to be rerun on this RTL, which
-       also frees the copies' strips of 16,000 cells. Should the cut be worse,
-       a second set of position registers south of the cache, written with
-       the first, leaves only the write data crossing.
-     - Floorplan and placement of this RTL, not yet run.
+     - None needed. Placed on this RTL, the position nets do not show among
+       the units that cross the middle channel, and 26 to 28 cross the
+       middle of an inner bank. The middle cut fell from 3,133 placed nets
+       on the RTL before to 3,038, and to 2,648 with the cache in strips.
+     - Runs ``pimento_pce_floorplan_trial_9``, ``_11`` and ``_12``
+       (``make top-cuts``).
    * - BI-5
      - Interface gave no outcome for a key in another lane's lookup stage, or
        loading in the cycle a position write reaches its own, while the
