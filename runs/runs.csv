@@ -77,3 +77,4 @@ pimento_pce_floorplan_trial_11,pimento_pce,global_route_placed,,,,42743,,,,8a989
 pimento_pce_floorplan_trial_12,pimento_pce,place,-361.4,-426315.1,-18.4,,,11638.9,65080,fe459ce
 pimento_pce_floorplan_trial_12,pimento_pce,global_route_placed,,,,13742,,,,fe459ce
 pimento_pce_answer_slice,pimento_pce,synth,,,,,,8821.5,57003,faa822f
+pce_bank_eco_4,pce_bank,signoff,-16.8,-61.8,7.7,,0,3748.6,,dc0be53

@@ -57,6 +57,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+# A register or latch whose clock pin is over the slew limit gets a clock buffer beside it. The
+# leaf move takes each leaf to the median of its registers, and a scan lockup latch of the branch
+# can then stand 117 um away (pce_bank_route_5). Repair_design leaves clock nets alone.
+if {[info exists ::env(PCE_ECO_CLOCK_PIN_SLEW)]} {
+  set clock_buffer [lindex [get_lib_cells */$::env(PCE_ECO_CLOCK_BUFFER)] 0]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] <= $::env(PCE_ECO_CLOCK_PIN_SLEW)} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $clock_buffer -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkbuf_eco_$buffered -net_name clknet_eco_$buffered
+      [$iterm getNet] setSigType CLOCK
+      incr buffered
+    }
+  }
+  utl::info FLW 886 "eco: $buffered clock pins over $::env(PCE_ECO_CLOCK_PIN_SLEW) ps of slew given a buffer"
+}
+
 # slew, capacitance and fanout first, then setup and hold. Hold keeps the margin that flat
 # timing takes from the partition's own paths, not the placement stages' wider one.
 repair_design_helper

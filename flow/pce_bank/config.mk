@@ -78,6 +78,9 @@ export CAP_MARGIN = 10
 # hold margin of the routed database's repair: flat timing read hold inside a partition up to
 # 6 ps worse than the partition alone
 export PCE_ECO_HOLD_MARGIN = 8
+# The clock pins' slew at SS is about 5% over TT's, where the limit is 60 ps.
+export PCE_ECO_CLOCK_PIN_SLEW = 60
+export PCE_ECO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PCE_COMMON)/post_cts.tcl
 export PCE_FLOW_SDC = $(SDC_FILE)
