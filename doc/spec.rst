@@ -732,7 +732,7 @@ Top
        north end to lane 3 at the south end, each lane's FIFO in a
        24.03 x 57.92 um region beside its pins
    * - cache
-     - a band of 59.02 x 89.10 um from the west edge, centered on the
+     - a band of 59.02 x 93.15 um from the west edge, centered on the
        middle channel, a copy's width and a halo short of the banks, cut
        into eight strips of 16 key bits, bits 127 to 112 at the north, with
        the rest of the cache between the two halves
@@ -741,8 +741,8 @@ Top
        the reorder register files just north and south of the cache
    * - request copies
      - a region along each bank's pin edge, 4.43 um wide over the full
-       height of an outer bank, and 6.53 um wide beside an inner bank from
-       the cache band to the bank's far end (81.41 um), clear of the register
+       height of an outer bank, and 6.70 um wide beside an inner bank from
+       the cache band to the bank's far end (79.38 um), clear of the register
        files
    * - ``clk``, ``rst_n``
      - middle of the west edge
@@ -817,10 +817,10 @@ alone):
      - Value
      - From
    * - cells after the scan swap
-     - 12,410 um2
+     - 10,358.8 um2
      - FIFOs 548.7 each, request copies 208.7 each, cache with the return
-       registers of the value and mask bits 1,882.1, middle parts 4,862.4,
-       output stage 639.0
+       registers of the value and mask bits and the answer slices 1,970.1,
+       middle parts 4,720.1, output stage 639.0
    * - growth to the routed cells
      - 1.22
      - 9,354 to 11,425 um2 in ``pimento_pce_route_2``
@@ -828,7 +828,7 @@ alone):
      - 2,373 and 2,281
      - each net's parts, north or south of the middle
    * - nets through the cache (estimate)
-     - 4,146
+     - 4,690
      - all nets between the halves, half of those between a half and the
        middle parts, half of the cache's nets with three pins or more
    * - nets passing an inner bank
@@ -841,10 +841,10 @@ alone):
      - 2.97 um
      - two row halos, 130 tracks
    * - spine for the worst cut
-     - 87.14 um
-     - (4,146 - 130) / 46.1
+     - 98.94 um
+     - (4,690 - 130) / 46.1
    * - spine for the middle parts
-     - 59.39 um
+     - 58.91 um
      - middle parts and cache x 1.22 at 0.55 over 251.91 um
    * - spine within the die goal
      - 64.53 um
@@ -854,29 +854,30 @@ alone):
      - 9.56 um
      - 639.0 um2 x 1.22 at 0.55 over 191.84 um in bands, and the halo
    * - cache band
-     - 89.10 um
-     - 1,882.1 um2 x 1.22 at 0.50 in bands, across the spine less a halo
+     - 93.15 um
+     - 1,970.1 um2 x 1.22 at 0.50 in bands, across the spine less a halo
        and an outer copy's width, 59.02 um
    * - request copies, FIFOs
      - 4.43 um, 24.03 um
      - each part x 1.22 at 0.55 in bands, over a bank's height or half of
        it less the halos
    * - request copies beside the inner banks
-     - 6.53 um
+     - 6.70 um
      - the same over the bank's height less the cache band's overlap,
-       (89.10 - 11.61) / 2, that is 81.41 um
+       (93.15 - 11.61) / 2, that is 79.38 um
 
-The spine is the widest that the die goal allows, 22.6 um short of what the
-estimate for the cut through the cache asks. The estimate counts more than
-placement gives. With the cache in one band, 3,038 placed nets crossed the
-middle channel, 1,004 of them the cache's entry nets, and the trial global
-route overflowed 42,743 times at the platform's reserve (run
-``pimento_pce_floorplan_trial_11``). With the cache in strips, 2,648 placed
-nets cross there, 76 of them entry nets, and the trial global route
-overflows 13,742 times, most of it horizontal beside the inner banks' pin
-edges and vertical between the cache band and the banks at the middle
-channel (run ``pimento_pce_floorplan_trial_12``). The cut through the cache
-is still the floorplan's limit, and the top does not yet route at the
+The spine is the widest that the die goal allows, 34.4 um short of what the
+estimate for the cut through the cache asks. The estimate counts every net
+of the cache with three pins or more as half a crossing, which the strips
+no longer bear out, and it counts more than placement gives. With the cache
+in one band, 3,038 placed nets crossed the middle channel, 1,004 of them the
+cache's entry nets, and the trial global route overflowed 42,743 times at
+the platform's reserve (run ``pimento_pce_floorplan_trial_11``). With the
+cache and the configuration unit's answer select in strips, 2,285 placed
+nets cross there, and the trial global route overflows 5,063 times, most of
+it horizontal, on M6 and M4, over the west edge of the inner banks, where
+their pins stand and the return nets turn west into the strips (run
+``pimento_pce_floorplan_trial_13``). The top does not yet route at the
 platform's reserve within the die goal.
 
 Layers

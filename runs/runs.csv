@@ -77,4 +77,6 @@ pimento_pce_floorplan_trial_11,pimento_pce,global_route_placed,,,,42743,,,,8a989
 pimento_pce_floorplan_trial_12,pimento_pce,place,-361.4,-426315.1,-18.4,,,11638.9,65080,fe459ce
 pimento_pce_floorplan_trial_12,pimento_pce,global_route_placed,,,,13742,,,,fe459ce
 pimento_pce_answer_slice,pimento_pce,synth,,,,,,8821.5,57003,faa822f
-pce_bank_eco_4,pce_bank,signoff,-16.8,-61.8,7.7,,0,3748.6,,dc0be53
+pce_bank_eco_4,pce_bank,signoff,-16.8,-61.8,7.7,,0,3748.6,,7cfad04
+pimento_pce_floorplan_trial_13,pimento_pce,place,-406.9,-368531.4,-18.3,,,11593.9,64779,30f2758
+pimento_pce_floorplan_trial_13,pimento_pce,global_route_placed,,,,5063,,,,30f2758
