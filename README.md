@@ -17,120 +17,113 @@ the top's logic in the west spine, coloured by reorder buffer, with the four
 copies of `pce_bank` east of it and the output stage on the east edge. Red
 marks detailed routing's violations, most of them in the patch where the
 rule cache sits. This is still the last routed top; its RTL and floorplan
-have since changed (see Status). The routed partition is in
-`runs/pce_bank_route.png` (run `pce_bank_route_3`, cells coloured by way).*
+have since changed (see Status). The placed top on the current RTL, with the
+cache in strips, is in `runs/pimento_pce_place.png` (run
+`pimento_pce_floorplan_trial_13`, placement density), and the routed
+partition in `runs/pce_bank_route.png` (run `pce_bank_route_3`, cells
+coloured by way).*
 
 ## Status
 
 Neither level is signed off. Every miss is listed in `signoff/pending`, and
 the figures below name the run that made them (rows of `runs/runs.csv`; bench,
-coverage and mutant figures are CI's).
+coverage and mutant figures are CI's). The figures in this section come from
+the runs named, made with the flow of the commits they name; the README was
+last brought up to date at commit 8d529f1.
 
-- `pce_bank` (run `pce_bank_route_5`, flow of commit f506629) routes clean,
-  and its whole `signoff run` passes 25 checks, hold (+8.0 ps) and the static
-  drop (0.27% and 0.28%) among them. Moving each clock leaf buffer to its
-  registers took the clock slew from 240.3 ps on 45 pins to 81.2 ps on one
-  lockup latch (limit 60 at TT). It fails on setup, -25.2 ps at `ret_rule`
-  (7 outputs) and -7.3 ps on 3 request paths, where `pce_bank_route_3` had
-  +16.5 ps, on 79.5 ps of port-register skew against 50, on one pin 7.6 ps
-  over the data slew limit, and on `record`, since `runs/signoff.csv` still
-  holds `pce_bank_route_3`'s figures.
-- `pimento_pce` has new RTL and a new floorplan, neither yet routed. The
-  request registers are copied per bank beside each bank's pin edge, the
-  rule cache holds its entries in the form that the compare reads, the
-  reorder buffers talk to the output stage one way per cycle, and each lane
-  now selects its bucket index a cycle before the copies, which only
-  register it (commit 5f86c54, run `pimento_pce_synth_5`: 56,686 cells, from
-  72,817). The floorplan script derives a die of 328.37 x 502.47 um (1.53:1,
-  164,998 um2) with a 65.23 um spine. Its placed trials on the RTL before the
-  index change left 30,796 global routing overflow at the platform's reserve
-  without the copies (run `pimento_pce_floorplan_trial_4`). With them, global
-  placement now converges once the fences are released before detailed
-  placement and the trial repairs are not kept, and the trial global route
-  overflows 23,280 at the reserve, 15,000 of its vertical overflow in the
-  cache band, with setup at -586.6 ps before repair, led by the lanes' reset
-  fanout (run `pimento_pce_floorplan_trial_6`).
-  The last routed top is still `pimento_pce_route_2` (RTL 9eaa374), whose
-  whole run failed with 16 checks passing.
-- The ECO stage (`make bank-eco`, `flow/common/eco.tcl`) now converges. On
-  `pce_bank_route_3`'s routed database it removed the slew pin (worst
-  302.4 ps against 320 at sign-off) and kept setup at +16.5 ps and hold at
-  +8.4 ps. It reroutes only the 256 nets it changed or crowded and holds the
-  rest as fixed wiring, with its detailed route clean in four passes in
-  30.7 min on 4 threads (run `pce_bank_eco_2`). It is not yet a stage of
-  `make signoff`, and it has not been run on `pce_bank_route_5`.
+- `pce_bank` (run `pce_bank_eco_4`, flow of commit 7cfad04): the ECO stage
+  on the routed database of `pce_bank_route_5`, now a stage of
+  `make signoff`. Its whole `signoff run` passes 25 checks, among them hold
+  (+7.7 ps at FF), clock slew (40.4 ps at TT against 60), data slew, static
+  drop (0.28%), drc, lvs, routing and equivalence, and its figures are in
+  `runs/signoff.csv`. It misses setup by 1.8 ps on 2 request paths and the
+  return outputs' budget by 16.8 ps (12 of 340), and the port registers
+  spread 81.9 ps from their mean against 50. Both come from the tree: the
+  west band's leaves hang from an H-tree node behind the macro row, 140 ps
+  from node to leaf, and way 0's select registers launch 79 ps past the mean.
+  Bringing the west band to the mean by splitting its clock nets (run
+  `pce_bank_eco_3`) cost the request paths 85 ps of setup, because they
+  rely on that late capture, so it was taken out.
+- `pimento_pce` has not been routed since `pimento_pce_route_2` (RTL 9eaa374,
+  16 checks passing). On the current RTL the floorplan script derives a die
+  of 328.37 x 502.47 um (1.53:1, 164,998 um2) with a 64.53 um spine. The
+  rule cache's compare and insert select, and the configuration unit's
+  answer select, are now built as slices of 16 key bits kept through
+  synthesis (proven equal to the unsliced units by `make cache-equiv` and
+  `make config-equiv`), and the floorplan stacks them with their registers
+  as eight strips across the cache's band. The placed top's trial global
+  route at the platform's reserve fell from 42,743 overflow (run
+  `pimento_pce_floorplan_trial_11`) to 13,742 and then 5,063 (runs
+  `pimento_pce_floorplan_trial_12` and `_13`). What is left is mostly
+  horizontal over the inner banks' pin edges. Setup before repair is
+  -406.9 ps, in a reorder buffer's reservation. The nine reset registers
+  are kept apart in synthesis, which had merged them into one.
+- `make views` builds the hand-off views of both levels and checks them
+  (Integration notes, Views). It was run on `pce_bank_route_5` and
+  `pimento_pce_route_2`, not on a signed-off design.
 
 | area | state |
 |---|---|
 | specification, interface, review table | written (`doc/`), with the scan and BIST maps; the review table holds the floorplan change's findings FR-1 to FR-4, the rule cache review's RC-1 and the bucket index review's BI-1 to BI-5 |
 | protocol models | all runs pass and the ten broken variants fail as expected, on the pipeline with the bank selected as a key loads into L1 |
-| RTL | complete at `WAYS` = 4; changed after the freeze for the request copies and the cache's stored form (see RTL freeze) |
-| bench | 12 runs pass in Verilator; coverage 99.7% of lines and 99.6% of branches at the top, 100% and 100% in the partition; mutants caught: partition 28 of 30 and 19 of 20, top 29 of 30 and 19 of 20 (CI on commit fb21633), and no survivor shows at the top's ports (run `bench_mutants_1`) |
-| `pce_bank` | routed clean, whole sign-off run: 25 checks pass; slack (-25.2 ps), clocks (port skew 79.5 ps, clock slew 81.2 ps on one pin), electrical (one slew pin) and record fail (run `pce_bank_route_5`) |
-| `pimento_pce` | synthesized with the request copies; new floorplan placed without them only; last routed database `pimento_pce_route_2` on the old RTL and floorplan |
-| netlist checks | scan shift, four-state reset, BIST of all 52 macros with a planted fault, and macro paths passed on both routed netlists of `pimento_pce_route_2` (run `netlist_checks_3`); not run on `pce_bank_route_3` |
+| RTL | complete at `WAYS` = 4; changed after the freeze at the top only (see RTL freeze) |
+| bench | 12 runs pass in Verilator; coverage and mutants pass at both levels in CI; the top's three surviving mutants are the listed ones of `bench_mutants_1` |
+| `pce_bank` | routed clean, whole sign-off run: 25 checks pass; clocks (port skew 81.9 ps) and slack (-16.8 ps) fail (run `pce_bank_eco_4`) |
+| `pimento_pce` | placed with the cache in strips, trial global route 5,063 overflow (run `pimento_pce_floorplan_trial_13`); last routed database `pimento_pce_route_2` on the old RTL and floorplan |
+| netlist checks | scan shift, four-state reset, BIST of all 52 macros with a planted fault, and macro paths passed on both routed netlists of `pimento_pce_route_2` (run `netlist_checks_3`); not run since |
 | flat timing | last run on `pimento_pce_route_2`; fails (DR-1 setup -907.0 ps, DR-2 hold -111.2 ps) |
 
 Open, with their figures and causes:
 
-- The top's floorplan is bound by the die-area goal. The worst cut, through
-  the rule cache at the middle channel, carries 3,440 placed nets across the
-  spine against 3,007 tracks at the platform's reserve (the estimate with
-  the copies asks for an 83.34 um spine against 65.23 um), and global routing
-  now offers M7 over the banks, whose effect has not been measured. Global
-  placement with the copies' regions did not converge.
-- The handshake between each reorder buffer and the output stage in the east
-  column went there and back in one cycle (1,309.5 ps on the placed trial).
-  It is now one way per cycle, with a credit returned from a register
-  (commit d4296e1, synthesis run `pimento_pce_synth_4`: 72,817 cells), and
-  has not been placed.
-- The request copies' cycle now holds the spine wire and 194.7 ps of logic
-  (the valid from the credit count), and the lane's new bank select and
-  bucket index cycles 559.3 and 606.5 ps before wire, in the synthesized
-  netlist (run `pimento_pce_synth_5`). The index change sends every bank's
-  bucket positions to every lane, which adds about 144 nets to the middle
-  cut (review finding BI-4); no floorplan has been run on it yet.
-- The top's grid and bumps are redesigned from the measured power (run
-  `pimento_pce_grid_1`). The flow's own drop analysis, calibrated against
-  sign-off's figures on `pimento_pce_route_2` (0.99 and 1.07), gives 0.93% on
-  VDD and 1.10% on VSS on the placed top against 1.5%, where the old grid gave
-  6.68% and 6.74%. Sign-off's own drop check has not run on it, nor has a
-  route.
-- The top's tree and its routing are as in `pimento_pce_route_2`; the rows of
-  `signoff/pending` give their figures.
-- The rule cache's RTL comparison (1,238 differing registers in
-  `pimento_pce_route_2`) came from synthesis recoding a 2-bit field as a
-  one-hot state machine (`runs/pimento_pce_route_2_rtl.rst`); the RTL now
-  holds it one-hot, and no routed top has been compared since.
-- `make signoff` has not run from a clean checkout.
+- The top's floorplan is bound by the die-area goal. With the cache in
+  strips, 2,285 placed nets cross the spine at the middle channel, and the
+  trial global route overflows 5,063 times, 2,712 of it on M6, over the
+  west edge of `u_bank1` and `u_bank2`, where each bank has 922 pins on M4
+  and the return nets of all four banks turn west into the cache's strips
+  (run `pimento_pce_floorplan_trial_13`).
+- The top's tree, its routing, its drop, flat timing and the netlist checks
+  are as in `pimento_pce_route_2`; the rows of `signoff/pending` give their
+  figures. The top's grid and bumps are redesigned from the measured power
+  (run `pimento_pce_grid_1`), and the flow's own drop analysis gives 0.93%
+  on VDD and 1.10% on VSS on a placed top against 1.5%, not yet confirmed by
+  sign-off.
+- The partition's port-register skew and return outputs come from its tree
+  (see above). The request paths into the west band carry about 430 ps of
+  hold cells, added for the same inputs' hold against registers clocked
+  later than the mean, so the band cannot come to the mean without a faster
+  request path.
+- The ECO stage reads its parasitics with 188 nets of cloned clock gates
+  unannotated, and saw setup 24 ps worse than sign-off in
+  `pce_bank_eco_4` (`runs/pce_bank_eco_3.rst`).
+- `make signoff` has not run from a clean checkout; no release is declared.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` setup -25.2 ps at SS (func, bist; +16.5 ps in `pce_bank_route_3`); `pimento_pce` -917.4 ps (func), flat -917.4 ps | `pce_bank_route_5`, `pimento_pce_route_2` |
-| hold at FF | met with 10 ps uncertainty | `pce_bank` +8.0 ps; `pimento_pce` -104.7 ps; flat -133.1 ps at FF, -163.9 ps at SS | `pce_bank_route_5`, `pimento_pce_route_2` |
-| partition budgets | `req_*` arrive at 350 ps, `ret_*` leave with 350 ps | inside the bank missed: -7.3 ps from `req_valid`, outputs -25.2 ps (met in `pce_bank_route_3`: +25.6 and +16.5 ps); flat: DR-1 setup -907.0 ps, DR-2 setup +10.8 ps, hold -111.2 ps before the request copies | `pce_bank_route_5`, `pimento_pce_route_2` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` setup -1.8 ps into registers and -16.8 ps at outputs at SS (func, bist); `pimento_pce` -917.4 ps (func), flat -917.4 ps; the current top placed before repair -406.9 ps | `pce_bank_eco_4`, `pimento_pce_route_2`, `pimento_pce_floorplan_trial_13` |
+| hold at FF | met with 10 ps uncertainty | `pce_bank` +7.7 ps; `pimento_pce` -104.7 ps; flat -133.1 ps at FF, -163.9 ps at SS | `pce_bank_eco_4`, `pimento_pce_route_2` |
+| partition budgets | `req_*` arrive at 350 ps, `ret_*` leave with 350 ps | inside the bank missed: -1.8 ps from `req_valid`, outputs -16.8 ps (met in `pce_bank_route_3`: +25.6 and +16.5 ps); placed top before repair: request paths 184.4 ps inside their 350 ps, return paths 80.6 ps with the bank pins at 650 ps; flat: DR-1 setup -907.0 ps, DR-2 setup +10.8 ps, hold -111.2 ps before the request copies | `pce_bank_eco_4`, `pimento_pce_floorplan_trial_13`, `pimento_pce_route_2` |
 | lookups, four lanes, no locality | at least 2,400 per 1,000 cycles | 3,356 | bench, workload |
 | lookups, every key hits | at least 4,000 per 1,000 cycles | 4,000 | bench, peak |
 | one bank under conflict | at least 1,000 per 1,000 cycles | 1,000 (one, two, three and four lanes) | bench, bank |
 | memory BIST | all 52 macros, under 6,000 cycles, pass or fail per macro | 2,567 cycles; a fault planted in one macro flags exactly its own bit | bench, `netlist_checks_3` |
 | macro paths | at most one cell at a macro input, none on read data | met by all 52 macros on both routed netlists | `netlist_checks_3` |
-| `pce_bank` size | 12,500 planned, at most 40,000; 12 macros | 12,622 cells at synthesis; 12 macros | `pce_bank_route_3` |
-| `pimento_pce` size | 55,000 planned, at most 110,000; 4 macros | 56,686 cells at synthesis (sign-off's size check passed at 72,160 before the output and index changes); 4 macros | `pimento_pce_synth_5` |
-| partition utilization | 52% at the start | 52% in the floorplan, 56.5% routed; die 249.97 x 120.15 um (30,033 um2, goal 31,000) | `pce_bank_route_5` |
-| outline | near 1.6:1 (1.52 to 1.68), die at most 165,000 um2, channels at most 12 um | placed trial 328.37 x 502.47 um, 1.53, 164,998 um2, channels 2.97 and 11.61 um; last routed top 354.73 x 500.31 um (1.41) | `pimento_pce_floorplan_trial_4`, `pimento_pce_route_2` |
+| `pce_bank` size | 12,500 planned, at most 40,000; 12 macros | 12,622 cells at synthesis; 12 macros | `pce_bank_eco_4` |
+| `pimento_pce` size | 55,000 planned, at most 110,000; 4 macros | 57,003 cells at synthesis (sign-off's size check passed at 72,160 before the output and index changes); 4 macros | `pimento_pce_floorplan_trial_13` |
+| partition utilization | 52% at the start | 52% in the floorplan; die 249.97 x 120.15 um (30,033 um2, goal 31,000) | `pce_bank_eco_4` |
+| outline | near 1.6:1 (1.52 to 1.68), die at most 165,000 um2, channels at most 12 um | placed 328.37 x 502.47 um, 1.53, 164,998 um2, channels 2.97 and 11.61 um, trial global route 5,063 overflow; last routed top 354.73 x 500.31 um (1.41) | `pimento_pce_floorplan_trial_13`, `pimento_pce_route_2` |
 | layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7 | `pce_bank_route_3`, `pimento_pce_route_2` |
 | SLVT | at most 28% of cells | `pce_bank` 10.3% (2,281 of 22,140); `pimento_pce` 0% | `pce_bank_route_3`, `pimento_pce_route_2` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.27% VDD, 0.28% VSS; `pimento_pce` 6.85% VDD, 7.22% VSS (over) | `pce_bank_route_5`, `pimento_pce_route_2` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.27% VDD, 0.28% VSS; `pimento_pce` 6.85% VDD, 7.22% VSS (over, old grid) | `pce_bank_eco_4`, `pimento_pce_route_2` |
 | scan | four chains per level, lengths within 10% | `pce_bank` 1,217 and 1,218 flops with 28 lockup latches; top 8,245 and 8,249 flops a chain through chain k of each bank | `netlist_checks_3` |
 | four-state reset | no control output unknown after reset | passes on both routed netlists | `netlist_checks_3` |
-| clock tree | port registers within 50 ps of their mean, clock slew within 60 ps at TT, bank registers level with the top's | `pce_bank`: port registers 79.5 ps, clock slew 81.2 ps on one lockup latch (240.3 ps on 45 pins in `pce_bank_route_3`), register insertion 388.0 ps mean with 128.7 ps skew (SS, the flow's extraction); top: 776.5 ps mean, 242.9 ps skew, bank registers 101.2 to 168.7 ps ahead of the top's mean; on a placed trial, the new partition pin feed put the banks' registers -4.2 to +37.4 ps off the top's mean (`pimento_pce_cts_4`) | `pce_bank_route_5`, `pimento_pce_route_2` |
+| clock tree | port registers within 50 ps of their mean, clock slew within 60 ps at TT, bank registers level with the top's | `pce_bank`: port registers 81.9 ps, clock slew 40.4 ps (81.2 ps on a lockup latch before the ECO gave it a buffer), register insertion 388.0 ps mean with 128.7 ps skew in `pce_bank_route_5` (SS, the flow's extraction); top: 776.5 ps mean, 242.9 ps skew, bank registers 101.2 to 168.7 ps ahead of the top's mean; on a placed trial, the new partition pin feed put the banks' registers -4.2 to +37.4 ps off the top's mean (`pimento_pce_cts_4`) | `pce_bank_eco_4`, `pimento_pce_route_2` |
 
 ## RTL freeze
 
 The RTL was frozen at commit 9eaa374, after the first routed runs asked for
 its last change (the word macros' write data from a register of each way,
 asked for by the macro-path check of `pce_bank_route_1`). A later change
-needs a reason from a report, a review or a failing test. Three have been
+needs a reason from a report, a review or a failing test. Eight have been
 made since, all at the top, and the partition's RTL is unchanged in logic:
 
 | commit | change | reason |
@@ -140,6 +133,9 @@ made since, all at the top, and the partition's RTL is unchanged in logic:
 | 2b3219a | rule cache entries held in the compare's form, the location's bank one-hot | sign-off's RTL comparison of `pimento_pce_route_2` (1,238 registers, `runs/pimento_pce_route_2_rtl.rst`) and the cache's routing markers |
 | d4296e1 | the reorder buffers and the output stage talk one way per cycle: pushes east, a registered credit west, six results held per lane | the placed trial's worst path, the handshake to the output stage in the east column and back in one cycle (1,309.5 ps, run `pimento_pce_floorplan_trial_4`) |
 | 5f86c54 | each lane selects its target bank as the key loads into L1 and the bucket index from L1 to L2, so the request copies only register the index | the copies' 16 index selects (about 16,000 cells beside the banks) and their 547.2 ps in the cycle that also carries the spine wire (run `pimento_pce_synth_5`); reviewed as BI-1 to BI-5 |
+| 182217d | the nine reset registers of `u_reset` kept apart with a keep on each always block | synthesis had merged them into one, which drove the lanes and the banks through one buffer chain (run `pimento_pce_floorplan_trial_11`) |
+| fdf1f83, 2cf2bbc | the rule cache's compare and insert select built as eight kept slices of 16 key bits, the entry registers unchanged | the cache's entry nets, 1,004 of the 3,038 placed nets across the middle channel (run `pimento_pce_floorplan_trial_11`); proven equal by `make cache-equiv` |
+| 5f409b5 | the configuration unit's answer select built as eight kept slices of 16 value and mask bits | the vertical overflow beside the cache band on the unit's nets (run `pimento_pce_floorplan_trial_12`); proven equal by `make config-equiv` |
 
 The bench passes unchanged on the new RTL, and a new run (`positions`) tests
 every bucket position of every bank's copy on every lane. The outline target
@@ -184,7 +180,8 @@ sign-off is the installed `signoff` command, which the project configures in
 | `make sim` | every bench run in Verilator, directly |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `make bank-place`, `make bank-cts`, `make bank-route`, `make bank-final` | the partition through each stage |
-| `make bank-eco` | repair of the routed partition with extracted parasitics (out of `make signoff` until its reroute keeps untouched wires) |
+| `make bank-eco` | repair of the routed partition with extracted parasitics, rerouting only what it changed; a stage of `make signoff` |
+| `make cache-equiv`, `make config-equiv` | Yosys equivalence of the sliced rule cache and configuration unit against their unsliced versions (read from the repository's history) |
 | `make top-place`, `make top-place-repair`, `make top-cts`, `make top-route`, `make top-final` | the top through each stage |
 | `make bank-check`, `make top-check` | the floorplan and scan targets on a placed database |
 | `make bank-clocks`, `make top-clocks` | insertion delay and skew, one corner a session, and the partitions' registers against the top's |
