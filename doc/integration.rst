@@ -10,7 +10,7 @@ at the ports are specified in Interface.
 Neither level is signed off. The top has not been routed since run
 ``pimento_pce_route_2``, which was built on the partition of
 ``pce_bank_route_2`` and on RTL that has changed since, and the last
-partition is that of run ``pce_bank_route_5``. Every figure below names the
+partition is that of run ``pce_bank_eco_4``. Every figure below names the
 run that made it. Figures of the top come from those last runs and are not
 signed off.
 
@@ -313,7 +313,7 @@ these.
      - ``pimento_pce_route_2`` with ``pce_bank_route_2``
    * - inside the partition, sign-off
      - 0.27% VDD, 0.28% VSS against 0.5%
-     - ``pce_bank_route_5``
+     - ``pce_bank_eco_4``
 
 The new grid has not been routed, and sign-off's drop check has not run on
 it.
@@ -345,12 +345,12 @@ the BIST handshake run from register to register.
 
 Inside ``pce_bank`` the figures are the worst slack of sign-off's endpoints
 whose path starts or ends at the ports, setup at SS in ``func`` and ``bist``
-and hold at FF in every mode (run ``pce_bank_route_5``). The flat figures
+and hold at FF in every mode (run ``pce_bank_eco_4``). The flat figures
 are those of the last flat timing, of the top of ``pimento_pce_route_2`` with
 four copies of the partition of ``pce_bank_route_2``, before the request
 registers were copied beside each bank. Flat timing reports these two paths
 by name and no other port of the partition, and it has not been run on
-``pce_bank_route_5``.
+``pce_bank_eco_4``.
 
 .. list-table::
    :header-rows: 1
@@ -363,38 +363,38 @@ by name and no other port of the partition, and it has not been run on
      - Flat (ps)
    * - ``req_valid``, ``req_key``, ``req_index``, ``req_slot``
      - 350 input delay
-     - -7.3
-     - +13.1
+     - -1.8
+     - +22.0
      - DR-1: setup -907.0 at SS in ``func``, hold +33.3 at FF
    * - ``rst_n``
      - 350 input delay
-     - +77.0
-     - +8.8
+     - +53.4
+     - +26.5
      - not reported
    * - ``ret_*``
      - 350 output delay
-     - -25.2
-     - +77.0
+     - -16.8
+     - +76.8
      - DR-2: setup +10.8 at SS, hold -111.2 at SS and -68.8 at FF
    * - ``req_credit``
      - 500 output delay, register to register
-     - +212.4
-     - +118.0
+     - +210.0
+     - +119.0
      - not reported
    * - ``test_bist_start``
      - 500 input delay, register to register
-     - +104.4
-     - +24.6
+     - +105.8
+     - +23.6
      - not reported
    * - ``test_bist_done``, ``test_bist_fail``
      - 500 output delay, register to register
-     - +195.8
-     - +73.6
+     - +194.1
+     - +74.8
      - not reported
 
-In ``pce_bank_route_5`` setup misses on 3 endpoints of the request path, the
-worst from ``req_valid[3]`` into ``g_way[0].u_way/word[12]``, and on 7 of the
-340 output endpoints, from ``g_way[0].u_way/select[0]`` to ``ret_rule``. In
+In ``pce_bank_eco_4`` setup misses on 2 endpoints of the request path, the
+worst from ``req_valid[1]`` into ``g_way[2].u_way/word[13]``, and on 12 of
+the 340 output endpoints, from ``g_way[0].u_way/select[0]`` to ``ret_rule``. In
 flat timing, DR-1 missed setup by 907.0 ps from the lanes' request registers
 into ``u_bank0``'s grant registers, which the top's tree clocked 101 to
 169 ps ahead of the lanes, and DR-2 missed hold by the same skew. Those flat
