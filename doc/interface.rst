@@ -94,8 +94,8 @@ Kind   Name               Word
 =====  =================  =================================================
 0      no match           0
 1      match              the word of the matching rule
-2      configuration      the answer of the packet (see below)
-       answer
+2      configuration      the answer of the packet (see Configuration
+       answer             packets)
 3      error              1: configuration packet on lane 1, 2 or 3.
                           2: unknown opcode.
                           3: way, part or register address out of range.
@@ -135,24 +135,57 @@ while its ``res_valid`` is low. The output stage has a skid buffer, so
 ``res_ready`` reaches only the output stage's own registers and never the
 reorder buffer.
 
-Reset
------
+Latency
+-------
 
-There is one clock domain and one reset. ``rst_n`` is synchronized by two
-flip-flops and distributed as registered synchronous resets to the lanes and
-to each bank. ``rst_n`` must be low for at least 16 cycles of ``clk``.
+Counting the rising edge of ``clk`` at which a key is sampled on
+``key_valid`` and ``key_data`` as edge 0, and with its result taken at once,
+``res_valid`` of that key's result rises after edge 5 for a cache hit, after
+edge 5 for an error result from the top, and after edge 11 for a miss that
+meets no other request at its bank. Of a miss's 11 cycles, four run from the
+request registers (edge 4) to the top's return register (edge 8). The
+first ``key_credit`` pulse for a key is driven from edge 2, when the key leaves
+the input FIFO for the lookup stage, when that stage is free.
 
-From the fourth rising edge of ``clk`` after ``rst_n`` falls until reset ends,
-``key_credit`` and ``res_valid`` are low, and keys are ignored. Reset empties
-every FIFO, pipeline stage, request buffer, reorder buffer and the rule cache,
-restores the default key bit positions, and clears the dropped-key counters.
-After reset, each bank writes the never-matching entry into all ways of its
-256 buckets (256 cycles), and then returns three credits to every lane on
-``req_credit``. Keys accepted before then wait in the lanes.
+Performance
+-----------
 
-``test_mode``, ``test_scan_enable`` and ``test_bist_mode`` change only while
-``rst_n`` is low. ``rst_n`` must stay low for at least eight cycles after they
-return to 0, because the reset registers hold shift data until then.
+Each lane accepts one key per cycle when its results are taken. A hit leaves
+no bank work, so four lanes that hit sustain four lookups per cycle. Each bank
+grants one request in every cycle in which a request waits for it, so a bank
+completes one lookup per cycle under any conflict, including from one lane
+alone.
+
+Rule cache
+----------
+
+The rule cache holds four entries shared by the four lanes. Each entry holds a
+rule and its location (bank, bucket and way). A lookup that matches a valid
+entry is a hit and gets that entry's word. A miss is sent to its bank, and the
+returned rule of a match is inserted into the cache. A returned rule whose
+location is already cached refreshes that entry and replaces nothing. Any
+other returned match replaces the least recently used entry, preferring an
+invalid entry. A result of no match inserts nothing.
+
+The returned rules of one cycle choose their entries from the LRU order held
+at the start of that cycle. The refreshes of the cycle are found first, among
+the entries that the cycle does not clear. Each insertion then takes, banks 0
+to 3 in turn, the least recently used entry (an invalid one first) that no
+refresh or earlier insertion of the cycle takes, so four returns in one cycle
+replace four different entries. A hit updates the order one cycle after its
+lookup, because the hit is registered first. Within the update of one cycle,
+the registered hits come first, lanes 0 to 3 in turn, then the refreshes and
+insertions, banks 0 to 3 in turn. Each makes its entry the most recently used.
+A registered hit whose entry was replaced or cleared in its lookup cycle is
+dropped, and one whose entry was refreshed is kept. The order only decides
+which rule is replaced, never the result of a key.
+
+Any configuration answer that returns from a bank invalidates the cache in the
+cycle in which it arrives in the top's return register, and every entry held
+before that cycle is cleared. Because each bank returns in grant order, no
+rule that was read before a write can be inserted after that write's
+invalidation. Rules returned by other banks in the cycle of an invalidation
+are inserted after it.
 
 Configuration packets
 ---------------------
@@ -187,11 +220,11 @@ Opcode  Name              Action and answer word
 5       commit            the staged value and mask of the way, and
                           payload[31:0] as the word, are written into the
                           way at the bucket. Answer word 5.
-6       read rule         payload[3:0] is the part: 0 to 3 give
-                          value[32p+31:32p], 4 to 7 give
-                          mask[32(p-4)+31:32(p-4)], and 8 gives the word of
-                          the rule at the bank, bucket and way. The answer
-                          word is that part.
+6       read rule         payload[3:0] selects part *p* of the rule at the
+                          bank, bucket and way. Parts 0 to 3 are
+                          value[32p+31:32p], 4 to 7 are
+                          mask[32(p-4)+31:32(p-4)], and 8 is the word. The
+                          answer word is that part.
 7       delete            the never-matching entry is written into the way
                           at the bucket. Answer word 7.
 8       bucket positions  payload[55:0] holds the eight bucket positions of
@@ -205,21 +238,22 @@ Opcode  Name              Action and answer word
 other   none              error result, word 2
 ======  ================  ==================================================
 
-A way field of ``WAYS`` or more in opcodes 1 to 7, a part above 8 and an
-unknown register address give an error result (word 3) and change nothing. Opcodes 1 to 7 are carried to
-the bank in the bank field as ordinary requests, staged in that way's write
-data registers and answered by the bank through the return path. Staged
-halves stay until a later staging packet or a delete of that way overwrites
-them, so a commit writes whatever was staged last for that way. A delete
-loads the way's staged value and mask with the never-matching entry and
-writes it, and reset loads them with the same entry. A commit or delete writes
-the value, mask and word macros of the way in one cycle.
+Opcodes 1 to 7 are carried to the bank in the bank field as ordinary requests,
+staged in that way's write data registers and answered by the bank through the
+return path. Staged halves stay until a later staging packet or a delete of
+that way overwrites them, so a commit writes whatever was staged last for that
+way. A delete loads the way's staged value and mask with the never-matching
+entry and writes it, and reset loads them with the same entry. A commit or
+delete writes the value, mask and word macros of the way in one cycle. A way
+field of ``WAYS`` or more in opcodes 1 to 7, a part above 8 and an unknown
+register address give an error result (word 3) and change nothing.
 
 Opcodes 8 to 10 are handled in the top. A position write (8 or 9) first stops
 every lane from starting a lookup and waits until every lookup that has passed
 the lookup stage on any lane has its result in its reorder buffer. Then it
-changes the positions, invalidates the rule cache and answers. Without the wait, a miss issued with the old positions could return
-after the invalidation and cache a rule under the old mapping.
+changes the positions, invalidates the rule cache and answers. Without the
+wait, a miss issued with the old positions could return after the
+invalidation and cache a rule under the old mapping.
 
 =========  ============================================  ===============
 Address    Register                                      Reset value
@@ -232,38 +266,6 @@ Address    Register                                      Reset value
            7\ *k*\ +6 to 7\ *k*
 0x10+i     lane *i* dropped-key counter, bits 15:0       0
 =========  ============================================  ===============
-
-Rule cache
-----------
-
-The rule cache holds four entries shared by the four lanes. Each entry holds a
-rule and its location (bank, bucket and way). A lookup that matches a valid
-entry is a hit and gets that entry's word. A miss is sent to its bank, and the
-returned rule of a match is inserted into the cache. A returned rule whose
-location is already cached refreshes that entry and replaces nothing. Any
-other returned match replaces the least recently used entry, preferring an
-invalid entry. A result of no match inserts nothing.
-
-LRU order: the returned rules of one cycle choose their entries from the
-order held at the start of that cycle. The refreshes of the cycle are found
-first, among the entries that the cycle does not clear. Each insertion then
-takes, banks 0 to 3 in turn, the least recently used entry (an invalid one
-first) that no refresh or earlier insertion of the cycle takes, so four
-returns in one cycle replace four different entries. A hit
-updates the order one cycle after its lookup, because the hit is registered
-first. Within the update of one cycle, the registered hits come first, lanes 0
-to 3 in turn, then the refreshes and insertions, banks 0 to 3 in turn. Each
-makes its entry the most recently used. A registered hit whose entry was
-replaced or cleared in its lookup cycle is dropped, and one whose entry was
-refreshed is kept. The order only decides which rule is replaced, never the
-result of a key.
-
-Any configuration answer that returns from a bank invalidates every entry of
-the cache in the cycle in which it arrives in the top's return register:
-the entries held before that cycle are cleared.
-Because each bank returns in grant order, no rule that was read before a write
-can be inserted after that write's invalidation. Rules returned by other
-banks in the cycle of an invalidation are inserted after it.
 
 Requests that meet
 ------------------
@@ -323,63 +325,6 @@ cycle the write reaches its own               and the write waits for its
                                               other lanes against the write
                                               is otherwise free.
 ============================================  ==============================
-
-Latency
--------
-
-Counting the rising edge of ``clk`` at which a key is sampled on
-``key_valid`` and ``key_data`` as edge 0, and with its result taken at once,
-``res_valid`` of that key's result rises after edge 5 for a cache hit, after
-edge 5 for an error result from the top, and after edge 11 for a miss that
-meets no other request at its bank. Of a miss's 11 cycles, four run from the
-request registers (edge 4) to the top's return register (edge 8). The
-first ``key_credit`` pulse for a key is driven from edge 2, when the key leaves
-the input FIFO for the lookup stage, when that stage is free.
-
-Performance
------------
-
-Each lane accepts one key per cycle when its results are taken. A hit leaves
-no bank work, so four lanes that hit sustain four lookups per cycle. Each bank
-grants one request in every cycle in which a request waits for it, so a bank
-completes one lookup per cycle under any conflict, including from one lane
-alone.
-
-Memory BIST
------------
-
-BIST runs only while ``test_bist_mode`` is high. The sequence is: hold
-``rst_n`` low, set ``test_bist_mode``, release ``rst_n``, wait at least 16
-cycles, and drive ``test_bist_start`` high for at least one cycle. Every macro
-then runs March C- (10 operations a word) in parallel. ``test_bist_done`` rises
-less than 6,000 cycles after ``test_bist_start`` and stays high until reset.
-From then on ``test_bist_fail`` is valid, and a bit is 1 when its macro read a
-wrong value. While ``test_bist_mode`` is high, ``key_credit`` and ``res_valid``
-are low, keys are ignored and no lane issues a request. After BIST, the
-macros hold test patterns, so a reset (which reloads the never-matching
-entries) must follow before functional use.
-
-======================  =========================================================
-Fail bit                Macro
-======================  =========================================================
-12\ *b*\ +3\ *w*        ``u_bank``\ *b*, way *w*, value macro (256x128)
-12\ *b*\ +3\ *w*\ +1    ``u_bank``\ *b*, way *w*, mask macro (256x128)
-12\ *b*\ +3\ *w*\ +2    ``u_bank``\ *b*, way *w*, word macro (256x32)
-48\ +\ *i*              lane *i* reorder macro (32x46)
-======================  =========================================================
-
-The fail bus is 12 x ``WAYS`` + 4 bits wide at the top and 3 x ``WAYS`` bits
-in each bank.
-
-Scan
-----
-
-In ``shift`` mode (``test_mode`` and ``test_scan_enable`` high, ``clk`` at
-100 MHz) chain *k* runs from ``test_scan_in[k]`` through the top's own segment
-*k* and then chain *k* of ``u_bank0`` to ``u_bank3`` to ``test_scan_out[k]``.
-While ``test_mode`` is high, ``key_credit`` and ``res_valid`` are low. In the
-RTL the scan outputs are tied low, and the chains are stitched after
-synthesis.
 
 Partition ports
 ---------------
@@ -448,3 +393,62 @@ After its reset ends, a bank writes the never-matching entry into every bucket
 (all ways at once, 256 cycles), then drives ``req_credit`` to ``4'b1111`` for
 three cycles. While ``test_bist_mode`` is high it does neither, and it grants
 nothing.
+
+Reset
+-----
+
+There is one clock domain and one reset. ``rst_n`` is synchronized by two
+flip-flops and distributed as registered synchronous resets to the lanes and
+to each bank. ``rst_n`` must be low for at least 16 cycles of ``clk``.
+
+From the fourth rising edge of ``clk`` after ``rst_n`` falls until reset ends,
+``key_credit`` and ``res_valid`` are low, and keys are ignored. Reset empties
+every FIFO, pipeline stage, request buffer, reorder buffer and the rule cache,
+restores the default key bit positions, and clears the dropped-key counters.
+After reset, each bank writes the never-matching entry into all ways of its
+256 buckets (256 cycles), and then returns three credits to every lane on
+``req_credit``. Keys accepted before then wait in the lanes.
+
+``test_mode``, ``test_scan_enable`` and ``test_bist_mode`` change only while
+``rst_n`` is low. ``rst_n`` must stay low for at least eight cycles after they
+return to 0, because the reset registers hold shift data until then.
+
+Memory BIST
+-----------
+
+BIST runs only while ``test_bist_mode`` is high. It is started in this
+order:
+
+#. Hold ``rst_n`` low and set ``test_bist_mode``.
+#. Release ``rst_n`` and wait at least 16 cycles.
+#. Drive ``test_bist_start`` high for at least one cycle.
+
+Every macro then runs March C- (10 operations a word) in parallel.
+``test_bist_done`` rises less than 6,000 cycles after ``test_bist_start`` and
+stays high until reset. From then on ``test_bist_fail`` is valid, and a bit is
+1 when its macro read a wrong value. While ``test_bist_mode`` is high,
+``key_credit`` and ``res_valid`` are low, keys are ignored and no lane issues
+a request. After BIST, the macros hold test patterns, so a reset (which
+reloads the never-matching entries) must follow before functional use.
+
+======================  =========================================================
+Fail bit                Macro
+======================  =========================================================
+12\ *b*\ +3\ *w*        ``u_bank``\ *b*, way *w*, value macro (256x128)
+12\ *b*\ +3\ *w*\ +1    ``u_bank``\ *b*, way *w*, mask macro (256x128)
+12\ *b*\ +3\ *w*\ +2    ``u_bank``\ *b*, way *w*, word macro (256x32)
+48\ +\ *i*              lane *i* reorder macro (32x46)
+======================  =========================================================
+
+The fail bus is 12 x ``WAYS`` + 4 bits wide at the top and 3 x ``WAYS`` bits
+in each bank.
+
+Scan
+----
+
+In ``shift`` mode (``test_mode`` and ``test_scan_enable`` high, ``clk`` at
+100 MHz) chain *k* runs from ``test_scan_in[k]`` through the top's own segment
+*k* and then chain *k* of ``u_bank0`` to ``u_bank3`` to ``test_scan_out[k]``.
+While ``test_mode`` is high, ``key_credit`` and ``res_valid`` are low. In the
+RTL the scan outputs are tied low, and the chains are stitched after
+synthesis.
