@@ -9,10 +9,9 @@ leak. These rules are model-checked with two Murphi models, run with Rumur:
 - ``model/pce_messages.m`` holds the messages between the parts, each
   delivered at any time after it is sent. A message that its receiver does not
   expect in its present state is an error.
-- ``model/pce_pipeline.m`` holds the pipeline of the *Interface* specification
-  cycle by cycle, with its tables and only the stalls and bypasses that the
-  specification and the plan state. One rule of the model is one rising edge
-  of ``clk``.
+- ``model/pce_pipeline.m`` holds the pipeline of Interface cycle by cycle,
+  with its tables and only the stalls and bypasses that Interface and the
+  Specification state. One rule of the model is one rising edge of ``clk``.
 
 Both are at the smallest size at which requests collide: two lanes, two banks,
 one bucket with one way in each bank, so that a location is a bank, and a
@@ -64,28 +63,29 @@ Pipeline model
 ================================  ============================================
 Stage or table                    Contents in the model
 ================================  ============================================
-lookup register (L1)              key, bank, reorder slot, a reserved
-                                  write-queue entry; the bank selected with the
-                                  positions before the edge at which it loads,
-                                  a hit decided from the entries held before
-                                  the edge
+lookup register (L1)              key, bank, reorder slot and a reserved
+                                  write-queue entry, with the bank selected
+                                  with the positions before the edge at which
+                                  it loads and a hit decided from the entries
+                                  held before the edge
 miss register (L2)                key, bank and bucket index, the index
                                   selected with the positions before the edge
-lane request register (L3)        key, bank and bucket index, loaded while a
-                                  credit for the bank is held; one cycle per
-                                  request
+lane request register (L3)        key, bank and bucket index, loaded for one
+                                  cycle per request while a credit for the
+                                  bank is held
 bank credits                      three per lane and bank, returned by a pulse
                                   after each grant and counted one edge later
 request buffers and resolver      buffered requests are granted before arriving
                                   ones, arrivals of one cycle in either order
 way input, macro and read stages  granted (t+1), sampled (t+2, the rule write
                                   happens here), read (t+3)
-return registers                  one per bank in the top (t+4); insertion,
-                                  refresh, invalidation and the reorder write
-                                  at t+5
-rule cache                        two entries with location and LRU order;
-                                  victims from the order before the edge, hits
-                                  registered and counted one edge later
+return registers                  one per bank in the top (t+4), with
+                                  insertion, refresh, invalidation and the
+                                  reorder write at t+5
+rule cache                        two entries with location and LRU order,
+                                  victims chosen from the order before the
+                                  edge, and hits registered and counted one
+                                  edge later
 reorder buffer                    two slots per lane, a two-entry write queue
                                   reserved at L1 and drained one word a cycle,
                                   the output reading the head slot from the
@@ -94,13 +94,13 @@ output stage                      one register, emptied when the result port is
                                   ready
 ================================  ============================================
 
-The parser is not modelled: a key reaches the lookup register in any cycle in
-which that register can take it. Lane 0 offers lookups to bank 0, one commit
-to bank 0 and one position write; lane 1 offers lookups to both banks. The
-position write holds lane 0's lookup register. While it does, no lane loads
-its lookup register, and it is applied at the first edge at which every key
-past the lookup register of every lane has its result in the reorder buffer.
-At that edge the cache is cleared and the answer is written.
+The parser is not modelled, and a key reaches the lookup register in any cycle
+in which that register can take it. Lane 0 offers lookups to bank 0, one
+commit to bank 0 and one position write, and lane 1 offers lookups to both
+banks. The position write holds lane 0's lookup register. While it does, no
+lane loads its lookup register, and it is applied at the first edge at which
+every key past the lookup register of every lane has its result in the reorder
+buffer. At that edge the cache is cleared and the answer is written.
 
 Properties
 ----------
@@ -138,16 +138,16 @@ every accepted key gets its result     liveness, and     both
 =====================================  ================  =====================
 
 Results per lane leave in key order because slots are reserved at L1 in key
-order and read in slot order. The model checks the rest of that argument: that
-each result is written into the slot its key reserved, exactly once.
+order and read in slot order. The model checks the rest of that argument,
+which is that each result is written into the slot its key reserved, and
+written once.
 
 Decisions
 ---------
 
-The models needed these decisions. The *Interface* specification states the
-first two, the fifth and the sixth. The third and fourth are not stated there
-yet, and an implementation that decides them otherwise is not covered by these
-runs.
+The models rest on the following decisions. Interface states the first two,
+the fifth and the sixth. The third and fourth are not stated there, and an
+implementation that decides them otherwise is not covered by these runs.
 
 - A position write waits for every lookup that has passed the lookup stage,
   not only for requests already sent to a bank, and for every lookup register
@@ -175,12 +175,13 @@ runs.
 Runs and results
 ----------------
 
-``model/pce_pipeline.m`` as written holds a rule write and a position write
-in one run, with result-port stalls. Run once outside ``make model``, with two
-verifier threads, it explored 1,946,716 states and fired 5,900,985 rules in 365
-seconds with no error. That is past the limit, so ``make model`` runs it in
-three parts. The figures below are from one run of ``make model`` with one
-verifier thread, on the model with the bank selected as a key loads into L1.
+``model/pce_pipeline.m`` as written holds a rule write and a position write in
+one run, with result-port stalls. That run takes past the limit, so
+``make model`` runs the model in three parts. Run once outside ``make model``
+with two verifier threads, the whole model explored 1,946,716 states and fired
+5,900,985 rules in 365 seconds with no error. The figures below are from one
+run of ``make model`` with one verifier thread, on the model with the bank
+selected as a key loads into L1.
 
 =====================  ==========================  =========  ==========  ======
 Run                    Settings                    States     Rules       s
@@ -230,10 +231,10 @@ pipeline_wait_bound        a request may be passed by at    request waits for
 What the models leave out
 -------------------------
 
-- Both models: the key credit link and input FIFO, reset, BIST, dropped keys,
-  buckets and ways (a location is a bank), rule contents (a location holds a
-  rule or none), and configuration packets on lanes 1 to 3, which the top
-  answers like a hit.
+- Neither model holds the key credit link and input FIFO, reset, BIST,
+  dropped keys, buckets and ways (a location is a bank), rule contents (a
+  location holds a rule or none), or configuration packets on lanes 1 to 3,
+  which the top answers like a hit.
 - Lane 0 looks up and writes bank 0 only. Each run holds at most one rule
   write and one position write. Because lane 0 holds one configuration packet
   in flight at a time, a second one adds only a later repeat.
@@ -248,34 +249,35 @@ What the models leave out
   for want of a credit, so no passing run holds a key in a lookup register
   behind a stalled miss while a position write is applied. Only the broken
   ``pipeline_drain_mixed`` reaches that case, with three slots and one credit.
-  The passing run with three slots and one credit explored 3.26 million states
-  in 250 seconds without ending, and was cut.
+  The passing run with three slots and one credit had not ended after 3.26
+  million states and 250 seconds, when it was stopped.
 
 Counterexamples and their tests
 -------------------------------
 
-The position-write counterexamples show the sequence that the *Interface*
-specification (section Configuration packets) now requires. In
+The position-write counterexamples show why a position write follows the
+sequence of Interface, Configuration packets. In
 ``pipeline_drain_issued`` a lane 1 lookup loads its lookup register with its
 bank one edge before the position write loads lane 0's. The key misses and
 holds its bank and bucket index, both under the old positions, in L2 when the
 position write, seeing no request out, is applied. The request then goes out
-under the old mapping, and its rule is inserted after the cache was cleared. ``pipeline_drain_lookups`` is the same sequence with the key one
-stage behind, in the lookup register when the write is applied. In
-``pipeline_drain_mixed`` a lane 1 key waits in its lookup register behind a
-miss that has no credit when the position write is applied, and takes its
-bucket index under the new positions. In ``pipeline_drain_lanes`` a lane 0 miss is
-in its bank when the position write behind it is applied, and its rule is
-inserted at the next edge, after the cache was cleared.
+under the old mapping, and its rule is inserted after the cache was cleared.
+``pipeline_drain_lookups`` is the same sequence with the key one stage behind,
+in the lookup register when the write is applied. In ``pipeline_drain_mixed``
+a lane 1 key waits in its lookup register behind a miss that has no credit
+when the position write is applied, and takes its bucket index under the new
+positions. In ``pipeline_drain_lanes`` a lane 0 miss is in its bank when the
+position write behind it is applied, and its rule is inserted at the next
+edge, after the cache was cleared.
 
-With rules that compare the bank and bucket bits of both mappings, as the
-*Interface* specification requires of every stored rule, a key's result is the
-same under either mapping, so these faults cannot show as a wrong result at
-the result port. ``tests/cases/position_drain.txt`` writes the positions while
-lanes 1 to 3 look up six rules without pause, more than the cache holds, so
-that misses are in flight when the positions change. It checks every result,
-and a design whose stop also held the lane request registers would hang on
-it.
+With rules that compare the bank and bucket bits of both mappings, as
+Interface, Rules and matching requires of every stored rule, a key's result is
+the same under either mapping, so these faults cannot show as a wrong result
+at the result port. ``tests/cases/position_drain.txt`` writes the positions
+while lanes 1 to 3 look up six rules without pause, more than the cache holds,
+so that misses are in flight when the positions change. It checks every
+result, and a design whose stop also held the lane request registers would
+hang on it.
 
 ``tests/cases/write_race.txt`` covers the rule-write runs in three parts. In
 each, lane 0 commits a new rule over an old one with the same word, so that
@@ -286,19 +288,18 @@ the commit is granted. After each answer has been taken, keys that only the
 old rule matches must get no match, which fails when an old copy is cached.
 In the third part lane 0 looks up right behind its own commit.
 
-``pipeline_wait_bound`` refutes the claim of the *Interface* specification
-(section Requests that meet) that no lane waits for more than three grants.
-Both lanes miss into bank 0 on two edges in a row. Lane 0's first request is
-granted and lane 1's waits. At the next edge lane 1's waiting request is
-granted and both second requests arrive together, lane 1's first. Lane 0's
-second request then waits for two grants, one more than the two-lane form of
-the claim allows. With four lanes and three credits each, twelve requests can
-wait for one bank, so a request waits for at most eleven grants, and a bound
-of three cannot be checked by the testbench.
+``pipeline_wait_bound`` refutes the claim that no lane waits for more than
+three grants (Interface, Requests that meet). Both lanes miss into bank 0 on
+two edges in a row. Lane 0's first request is granted and lane 1's waits. At
+the next edge lane 1's waiting request is granted and both second requests
+arrive together, lane 1's first. Lane 0's second request then waits for two
+grants, one more than the two-lane form of the claim allows. With four lanes
+and three credits each, twelve requests can wait for one bank, so a request
+waits for at most eleven grants, and a bound of three cannot be checked by the
+testbench.
 
-One more fault was in the rules for stored rules. A rule held in one bucket
-that left a bucket bit free was, once cached, the answer to keys of another
-bucket that its bank would answer with no match. The
-*Interface* specification now requires every stored rule to compare its own
-bank and bucket bits, and the reference model's rule-set check flags a rule
-that does not.
+A further fault lies in the rules for stored rules. A rule held in one bucket
+that leaves a bucket bit free is, once cached, the answer to keys of another
+bucket that its bank would answer with no match. Interface, Rules and matching
+therefore requires every stored rule to compare its own bank and bucket bits,
+and the reference model's rule-set check flags a rule that does not.
