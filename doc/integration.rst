@@ -7,12 +7,11 @@ from ``rst_n``. It places four copies of the hardened partition ``pce_bank``,
 whose views are handed off beside the top's. Ports, formats and the behavior
 at the ports are specified in Interface.
 
-Neither level is signed off. The top has not been routed since run
-``pimento_pce_route_2``, which was built on the partition of
-``pce_bank_route_2`` and on RTL that has changed since, and the last
-partition is that of run ``pce_bank_eco_4``. Every figure below names the
-run that made it. Figures of the top come from those last runs and are not
-signed off.
+Neither level is signed off. The top's figures below come from the last
+routed top, run ``pimento_pce_route_2``, which holds the partition of
+``pce_bank_route_2`` and RTL older than the current. The partition's figures
+come from the last partition, that of run ``pce_bank_eco_4``. Every figure
+names the run that made it.
 
 Views
 -----
@@ -82,9 +81,9 @@ holds each of them as an empty cell of the kit's name, placed as in the
 design, and the merge refuses any other empty cell.
 
 The port budgets in ``<level>_ports.sdc`` count from the mean clock arrival
-at the level's registers, which ``at_mean_arrival`` finds. That procedure
-comes from the SDC helper of the installed sign-off command, which the
-constraints source by its installed path.
+at the level's registers, which ``at_mean_arrival`` finds. That procedure is
+part of the installed sign-off command's SDC support, which the constraints
+source by its installed path.
 
 ``make bank-abstract`` and ``make top-abstract`` write the flow's own LEF and
 Liberty of each level, from the latest stage reached and the flow's own
@@ -99,7 +98,7 @@ Budgets count from the mean clock arrival at the block's registers, with a
 in every mode. Measured figures are the worst slack of sign-off's endpoints
 whose path starts (inputs) or ends (outputs) at the ports, setup at SS in
 ``func`` and ``bist`` and hold at FF in every mode, from the sign-off run of
-``pimento_pce_route_2``, whose outline and RTL are no longer current.
+``pimento_pce_route_2``, whose outline and RTL differ from the current ones.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +205,136 @@ their empty rule tables for 256 cycles, so no lookup result appears until
 about 270 cycles after reset ends, and keys sent before then wait in the
 lanes (see Interface, Reset, and Interface, Key credit link).
 
+Power and bumps
+---------------
+
+The block has one supply, ``VDD``, and its ground, ``VSS``, with no power
+domains. The bumps are its supply pins, on M9. The pads are 16 um square, no
+two of them closer than 8 um, and each lands on the M9 straps of its rail
+under it. VDD columns alternate with VSS columns. A VDD and a VSS column
+stand with their pads 1.2 um apart either side of the banks' middle and take
+alternate rows, 50 um apart in each column and staggered by 25 um. A second
+pair stands either side of the register files' middle, and the other columns
+stand 24 to 25.4 um apart out to the die's edges, with a bump on every row,
+25 um apart. The floorplan places the columns by the banks and register
+files it finds, so the number of bumps follows the outline. The grid of run
+``pimento_pce_grid_1``, on the outline of ``pimento_pce_route_2``, has 280.
+The derivation is in Specification, Power grid and IR drop. The SRAM budgets add up to 156 mW (see Specification, Memories).
+
+The static drop limit is 2% of the supply per rail, 14 mV at the typical
+corner's 0.7 V, shared out as 1.5% in the top, from the bumps to the banks'
+pins and the top's own cells, and 0.5% inside each bank. The chip's drop down
+to the bumps comes on top and is the chip's own. The measured figures are
+these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - power in the testbench's workload run, TT
+     - 388.7 mW, 555 mA a rail (estimate)
+     - ``pimento_pce_route_2``, sign-off
+   * - top, old grid, sign-off's drop check
+     - 6.85% VDD, 7.22% VSS against 1.5%
+     - ``pimento_pce_route_2``
+   * - top, new grid, the flow's own analysis on the placed database
+     - 0.93% VDD, 1.10% VSS against 1.5%
+     - ``pimento_pce_grid_1``
+   * - both levels at each bank's pins
+     - 5.50 to 6.15% VDD, 8.42 to 9.21% VSS against 2%
+     - ``pimento_pce_route_2`` with ``pce_bank_route_2``
+   * - inside the partition, sign-off
+     - 0.27% VDD, 0.28% VSS against 0.5%
+     - ``pce_bank_eco_4``
+
+The new grid has not been routed, and sign-off's drop check has not run on
+it.
+
+Floorplan and routing
+---------------------
+
+The outline and the places of the banks are given in Specification,
+Floorplan. Its die of 328.37 x 502.47 um has been placed (run
+``pimento_pce_floorplan_trial_13``) but not routed, and the last routed top,
+``pimento_pce_route_2``, measures 354.73 x 500.31 um.
+
+Keys, ``clk`` and ``rst_n`` are on the west edge on M4, each lane's keys
+beside its FIFO with lane 0 at the north end and ``clk`` and ``rst_n`` at the
+middle. Results are on the east edge on M4 over the output stage's span, lane
+0 at the north end, and the test ports are on the south edge on M5 under the
+spine. The block routes signals on M2 to M7 and its supply grid reaches M9,
+so no chip signal can cross it, and chip wires must pass around it.
+
+Partition budgets
+-----------------
+
+Two single-cycle paths cross the partition's boundary (see Specification,
+Timing budgets, and Design review). DR-1, the request path, runs from the
+request registers in the top through the resolver and the index select into
+the way input registers of a bank. DR-2, the return path, runs from a bank's
+read and hit registers through the way select into the top's return
+register. The partition's budgets split each of them, and the credits and
+the BIST handshake run from register to register.
+
+Inside ``pce_bank`` the figures are the worst slack of sign-off's endpoints
+whose path starts or ends at the ports, setup at SS in ``func`` and ``bist``
+and hold at FF in every mode (run ``pce_bank_eco_4``). The flat figures are
+those of the last flat timing, of the top of ``pimento_pce_route_2`` with four
+copies of the partition of ``pce_bank_route_2``, on RTL without the request
+copies beside each bank. Flat timing reports these two paths by name and no
+other port of the partition, and it has not been run on ``pce_bank_eco_4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 14 14 30
+
+   * - Ports
+     - Budget (ps)
+     - Setup in ``pce_bank`` (ps)
+     - Hold in ``pce_bank`` (ps)
+     - Flat (ps)
+   * - ``req_valid``, ``req_key``, ``req_index``, ``req_slot``
+     - 350 input delay
+     - -1.8
+     - +22.0
+     - DR-1, setup -907.0 at SS in ``func`` and hold +33.3 at FF
+   * - ``rst_n``
+     - 350 input delay
+     - +53.4
+     - +26.5
+     - not reported
+   * - ``ret_*``
+     - 350 output delay
+     - -16.8
+     - +76.8
+     - DR-2, setup +10.8 at SS and hold -111.2 at SS and -68.8 at FF
+   * - ``req_credit``
+     - 500 output delay, register to register
+     - +210.0
+     - +119.0
+     - not reported
+   * - ``test_bist_start``
+     - 500 input delay, register to register
+     - +105.8
+     - +23.6
+     - not reported
+   * - ``test_bist_done``, ``test_bist_fail``
+     - 500 output delay, register to register
+     - +194.1
+     - +74.8
+     - not reported
+
+In ``pce_bank_eco_4`` setup misses on 2 endpoints of the request path, the
+worst from ``req_valid[1]`` into ``g_way[2].u_way/word[13]``, and on 12 of
+the 340 output endpoints, from ``g_way[0].u_way/select[0]`` to ``ret_rule``. In
+flat timing, DR-1 missed setup by 907.0 ps from the lanes' request registers
+into ``u_bank0``'s grant registers, which the top's tree clocked 101 to
+169 ps ahead of the lanes, and DR-2 missed hold by the same skew. Those flat
+figures rest on a layout with 103,251 routing violations.
+
 Test inputs
 -----------
 
@@ -261,144 +390,14 @@ Memory BIST takes this order:
 #. Release ``rst_n`` and wait at least 16 cycles.
 #. Drive ``test_bist_start`` high for at least one cycle.
 #. Wait for ``test_bist_done``, which rises less than 6,000 cycles after
-   ``test_bist_start`` (2,567 in the bench and in run ``netlist_checks_3``)
-   and stays high until reset. ``test_bist_fail`` is valid from then, one bit
+   ``test_bist_start`` (2,567 in sign-off's testbench run of
+   ``pimento_pce_route_2`` and in run ``netlist_checks_3``) and stays high
+   until reset. ``test_bist_fail`` is valid from then, one bit
    per macro (see Interface, Memory BIST, and BIST map).
 #. Hold ``rst_n`` low, clear ``test_bist_mode``, and keep ``rst_n`` low for at
    least 16 cycles and at least eight after ``test_bist_mode`` returns to 0.
    The macros hold test patterns after the march, so this reset in ``func``
    must come before the block classifies.
-
-Power and bumps
----------------
-
-The block has one supply, ``VDD``, and its ground, ``VSS``, with no power
-domains. The bumps are its supply pins, on M9. The pads are 16 um square, no
-two of them closer than 8 um, and each lands on the M9 straps of its rail
-under it. VDD columns alternate with VSS columns. A VDD and a VSS column
-stand with their pads 1.2 um apart either side of the banks' middle and take
-alternate rows, 50 um apart in each column and staggered by 25 um. A second
-pair stands either side of the register files' middle, and the other columns
-stand 24 to 25.4 um apart out to the die's edges, with a bump on every row,
-25 um apart. The floorplan places the columns by the banks and register
-files it finds, which gives 260 bumps on the outline of Specification,
-Floorplan (commit 1f91dea), and gave 280 on the outline of
-``pimento_pce_route_2``. The derivation is in Specification, Power grid and
-IR drop. The SRAM budgets add up to 156 mW (see Specification, Memories).
-
-The static drop limit is 2% of the supply per rail, 14 mV at the typical
-corner's 0.7 V, shared out as 1.5% in the top, from the bumps to the banks'
-pins and the top's own cells, and 0.5% inside each bank. The chip's drop down
-to the bumps comes on top and is the chip's own. The figures so far are
-these.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Value
-     - Run
-   * - power in the bench's workload, TT
-     - 388.7 mW, 555 mA a rail (estimate)
-     - ``pimento_pce_route_2``, sign-off
-   * - top, old grid, sign-off's drop check
-     - 6.85% VDD, 7.22% VSS against 1.5%
-     - ``pimento_pce_route_2``
-   * - top, new grid, the flow's own analysis on the placed database
-     - 0.93% VDD, 1.10% VSS against 1.5%
-     - ``pimento_pce_grid_1``
-   * - both levels at each bank's pins
-     - 5.50 to 6.15% VDD, 8.42 to 9.21% VSS against 2%
-     - ``pimento_pce_route_2`` with ``pce_bank_route_2``
-   * - inside the partition, sign-off
-     - 0.27% VDD, 0.28% VSS against 0.5%
-     - ``pce_bank_eco_4``
-
-The new grid has not been routed, and sign-off's drop check has not run on
-it.
-
-Floorplan and routing
----------------------
-
-The outline and the places of the banks are given in Specification,
-Floorplan. Its die of 328.37 x 502.47 um has been placed but not routed, and
-the last routed top, ``pimento_pce_route_2``, measures 354.73 x 500.31 um.
-
-Keys, ``clk`` and ``rst_n`` are on the west edge on M4, each lane's keys
-beside its FIFO with lane 0 at the north end and ``clk`` and ``rst_n`` at the
-middle. Results are on the east edge on M4 over the output stage's span, lane
-0 at the north end, and the test ports are on the south edge on M5 under the
-spine. The block routes signals on M2 to M7 and its supply grid reaches M9,
-so no chip signal can cross it, and chip wires must pass around it.
-
-Partition budgets
------------------
-
-Two single-cycle paths cross the partition's boundary (see Specification,
-Timing budgets, and Design review). DR-1, the request path, runs from the
-request registers in the top through the resolver and the index select into
-the way input registers of a bank. DR-2, the return path, runs from a bank's
-read and hit registers through the way select into the top's return
-register. The partition's budgets split each of them, and the credits and
-the BIST handshake run from register to register.
-
-Inside ``pce_bank`` the figures are the worst slack of sign-off's endpoints
-whose path starts or ends at the ports, setup at SS in ``func`` and ``bist``
-and hold at FF in every mode (run ``pce_bank_eco_4``). The flat figures
-are those of the last flat timing, of the top of ``pimento_pce_route_2`` with
-four copies of the partition of ``pce_bank_route_2``, before the request
-registers were copied beside each bank. Flat timing reports these two paths
-by name and no other port of the partition, and it has not been run on
-``pce_bank_eco_4``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 18 14 14 30
-
-   * - Ports
-     - Budget (ps)
-     - Setup in ``pce_bank`` (ps)
-     - Hold in ``pce_bank`` (ps)
-     - Flat (ps)
-   * - ``req_valid``, ``req_key``, ``req_index``, ``req_slot``
-     - 350 input delay
-     - -1.8
-     - +22.0
-     - DR-1: setup -907.0 at SS in ``func``, hold +33.3 at FF
-   * - ``rst_n``
-     - 350 input delay
-     - +53.4
-     - +26.5
-     - not reported
-   * - ``ret_*``
-     - 350 output delay
-     - -16.8
-     - +76.8
-     - DR-2: setup +10.8 at SS, hold -111.2 at SS and -68.8 at FF
-   * - ``req_credit``
-     - 500 output delay, register to register
-     - +210.0
-     - +119.0
-     - not reported
-   * - ``test_bist_start``
-     - 500 input delay, register to register
-     - +105.8
-     - +23.6
-     - not reported
-   * - ``test_bist_done``, ``test_bist_fail``
-     - 500 output delay, register to register
-     - +194.1
-     - +74.8
-     - not reported
-
-In ``pce_bank_eco_4`` setup misses on 2 endpoints of the request path, the
-worst from ``req_valid[1]`` into ``g_way[2].u_way/word[13]``, and on 12 of
-the 340 output endpoints, from ``g_way[0].u_way/select[0]`` to ``ret_rule``. In
-flat timing, DR-1 missed setup by 907.0 ps from the lanes' request registers
-into ``u_bank0``'s grant registers, which the top's tree clocked 101 to
-169 ps ahead of the lanes, and DR-2 missed hold by the same skew. Those flat
-figures rest on a layout with 103,251 routing violations.
 
 Estimates
 ---------
@@ -411,8 +410,8 @@ on it and are estimates:
 - Every setup and hold figure at SS and FF of a path that starts or ends at
   a macro, in both levels' sign-off and in flat timing. Among them are the
   bank's compare cycle and the hold at the macros' inputs.
-- The power in the bench's workload (388.7 mW) and the currents and static
-  drops drawn from it.
+- The power in the testbench's workload run (388.7 mW) and the currents and
+  static drops drawn from it.
 
 The derate does not reach the level above through the timing views, which
 hold no derate.
