@@ -102,8 +102,9 @@ request at its bank and a result port that takes its result at once.
      - The hold-priority resolver grants one lane among the arriving and the
        buffered requests. The winner's bucket index, enables and word bits
        (``key[45:14]``) load the way input registers, which launch the
-       macros, and its key, lane and slot load the grant register. A refused request enters its lane's
-       buffer. ``req_credit`` of the granted lane is driven from this edge.
+       macros, and its key, lane and slot load the grant register. A refused
+       request enters its lane's buffer. ``req_credit`` of the granted lane
+       is driven from this edge.
    * - 6
      - *t*\ +2
      - bank
@@ -336,105 +337,6 @@ with 5% OCV, 30 ps of setup uncertainty and 10 ps of hold uncertainty in
 every mode. Clock gates are ``pce_clock_gate`` instances, whose test enable
 keeps them open while ``test_mode`` or ``test_scan_enable`` is high.
 
-Reset
------
-
-There is one reset, ``rst_n``. It is asynchronous at the pin and passes the
-two-flop synchronizer in ``pce_reset_sync``. From there, registered
-synchronous resets go to the lanes and to each bank's ``rst_n``. With one clock
-domain there is one reset domain, and no part of the design can be reset
-alone. A bank's reset comes only from the top.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 45 45
-
-   * - Level
-     - While in reset
-     - After reset ends
-   * - top
-     - From the fourth edge after ``rst_n`` falls, ``key_credit`` and
-       ``res_valid`` are low and keys are ignored. FIFOs, pipeline registers,
-       write queues, reorder valid bits, the cache and the output stage are
-       emptied. The positions return to their defaults, the dropped-key
-       counters clear and every bank credit counter is zero.
-     - Each lane returns its eight key credits in eight consecutive cycles,
-       the first from edge 8 or edge 9, counting the first edge with
-       ``rst_n`` high as edge 1 (see Interface, Key credit link). Keys
-       then wait in the lanes until the banks return their credits.
-   * - bank
-     - Request buffers, resolver state and the pipeline are emptied. No
-       request is taken and nothing is granted. The staged value and mask of
-       every way are loaded with the never-matching entry.
-     - The bank writes the never-matching entry into all ways of its 256
-       buckets, one bucket a cycle, and then drives ``req_credit`` to
-       ``4'b1111`` for three cycles (see Interface, Request and return
-       timing). In ``bist`` it does neither.
-
-The rules across reset are those of Interface, Reset and Interface, Key credit
-link. ``rst_n`` is low for at least 16 cycles. The parser clears its credit
-count while ``rst_n`` is low, and a parser that leaves reset up to four cycles
-after ``rst_n`` rises sees every initial credit. A key that arrives while its
-lane is owed no credit is dropped and counted. Between the levels, the top's
-bank credit counters start at zero and only the bank's initial pulses add to
-them, so a difference between the release of the lanes and the release of a
-bank can neither lose nor double a credit. No bank takes a request during its
-sweep, and none arrives then, because the top holds no credit for it.
-
-The test inputs change only while ``rst_n`` is low, and ``rst_n`` stays low for
-at least eight cycles after they return to 0. The synchronizer and the reset
-registers are scan flops and hold shift data until ``rst_n`` has passed
-through them.
-
-Modes
------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 12 12 14 14 38
-
-   * - Mode
-     - ``clk``
-     - ``test_mode``
-     - ``test_scan_enable``
-     - ``test_bist_mode``
-     - What runs
-   * - ``func``
-     - 1.0 GHz
-     - 0
-     - 0
-     - 0
-     - classification
-   * - ``shift``
-     - 100 MHz
-     - 1
-     - 1
-     - 0
-     - the four scan chains shift
-   * - ``bist``
-     - 1.0 GHz
-     - 0
-     - 0
-     - 1
-     - memory BIST march
-
-The three test inputs are static in each mode. They reach the banks as
-buffered nets with no register, so case analysis at the top's ports holds
-every scan enable and clock-gate test pin at both levels. A registered copy
-would be a scan flop and would shift with the chain.
-
-While ``test_mode`` is high, ``key_credit`` and ``res_valid`` are low and
-every clock gate is open. While ``test_bist_mode`` is high, ``key_credit`` and
-``res_valid`` are low, keys are ignored, no lane issues a request, and the
-banks run no reset sweep, grant nothing and return no credit. A mode change is
-made with ``rst_n`` low, as given under Reset. The macros hold test patterns
-after BIST, so a reset in ``func`` must follow before the design classifies.
-
-Scan capture (``test_mode`` high, ``test_scan_enable`` low) is applied at the
-shift clock of 100 MHz and has no constrained mode of its own. Its paths are
-the functional ones, timed at 1.0 GHz in ``func``. Hold in capture, with the
-clock gates open and the outputs held low, is not timed separately.
-
 Buffer sizes
 ------------
 
@@ -523,9 +425,9 @@ Rule cache
    on its way to insertion. The cache never outputs a value or a mask, so
    the form changes nothing that it returns, and it spares the compare an
    AND gate per bit of every entry. The bank of an entry's location is held
-   one-hot, the form that the refresh compare reads. As a 2-bit code it was
-   taken for a state machine by synthesis and recoded, and the entries'
-   registers then meant different things in the RTL and in the netlist.
+   one-hot, the form that the refresh compare reads. Synthesis takes a 2-bit
+   code there for a state machine and recodes it, and the entries' registers
+   then mean different things in the RTL and in the netlist.
 
 Timing budgets
 --------------
@@ -557,11 +459,11 @@ where the branches of the launching and the capturing register part, derated
 ``req_credit`` leaves a register in the bank with 500 ps left for the top, and
 the credits and the BIST handshake are register to register.
 
-The return figures are those of the design review (DR-2), read from Liberty
-tables at the slow corner in RVT. The request figures are estimated the same
-way, with wire scaled from the review's 100 to 130 ps across a bank. Cells and
+The return figures are those of Design review, DR-2, read from Liberty tables
+at the slow corner in RVT. The request figures are estimated the same way,
+with wire scaled from the review's 100 to 130 ps across a bank. Cells and
 wires are derated 5% and the macro's 218 ps by 10%. None of these rests on a
-placed design yet.
+placed design.
 
 .. list-table::
    :header-rows: 1
@@ -583,8 +485,8 @@ placed design yet.
      - scan flop 96, up to 40 um of wire to the bank's pins 20 to 26
      - 122 to 128 of 350
    * - request copy cycle, in the top
-     - the worst is the valid: a credit count through the issue into the
-       copy's valid register (194.7 in the synthesized netlist, run
+     - the valid, the worst path, from a credit count through the issue into
+       the copy's valid register (194.7 in the synthesized netlist, run
        ``pimento_pce_synth_5``), buffers to four copies about 60, up to
        250 um of wire 125 to 160, setup 16
      - 415 to 451 of 970
@@ -600,23 +502,26 @@ placed design yet.
        ``pimento_pce_synth_5``), setup 16
      - about 650 of 970, before wire
    * - cache compare cycle, in the top
-     - lookup register to the hit and its word: the compare reads the
-       entries' flops directly, 128-bit AND and the hit word select (706.4
-       in the synthesized netlist, run ``pimento_pce_synth_3``), setup 16
+     - lookup register to the hit and its word, with the compare reading
+       the entries' flops directly, the 128-bit AND and the hit word select
+       (706.4 in the synthesized netlist, run ``pimento_pce_synth_3``),
+       setup 16
      - about 720 of 970, before wire
    * - insertion cycle, in the top
      - return register 96, the victim choice and insert select (about 710
-       with the first routed top's wires), and the conversion to the stored
-       form, which lies on the data leg beside the victim choice
+       with the wires of the first routed top, run ``pimento_pce_route_2``),
+       and the conversion to the stored form, which lies on the data leg
+       beside the victim choice
      - about 720 of 970
    * - result push, spine to east column
      - scan flop 96, the word's 2:1 select and its buffers 160 (synthesized
-       netlist), 250 to 300 um of wire 125 to 190, inverter into a skid
-       entry 28, setup 16
+       netlist, run ``pimento_pce_synth_4``), 250 to 300 um of wire 125 to
+       190, inverter into a skid entry 28, setup 16
      - 446 to 515 of 970
    * - result credit, east column to spine
      - scan flop 96, inverter and buffer 42, 250 to 300 um of wire 125 to
-       190, the credit count's adder 118 (synthesized netlist), setup 16
+       190, the credit count's adder 118 (synthesized netlist, run
+       ``pimento_pce_synth_4``), setup 16
      - 417 to 485 of 970
    * - request, bank share
      - input buffer 25, resolver 120, index and enable select 80,
@@ -627,21 +532,21 @@ placed design yet.
      - 650 to 700 of 970
 
 The compare sits in the SRAM cycle and not in the crossing cycle, because
-compare, select and wire together came to 1,040 to 1,110 ps flat. With it
-moved, the crossing cycle carries select and wire only, about 700 ps flat. The
-request registers are copied for each bank and stand against its pin edge, so
-the request path's top share holds no spine wire. That wire lies in the cycle
-from L2 to the copies, which holds no logic but buffers because the lane
-selects the bucket index a cycle earlier, and it is why the lanes sit level
-with the middle of the bank column.
+compare, select and wire together come to 1,040 to 1,110 ps flat (Design
+review, DR-2). With the compare in the SRAM cycle, the crossing cycle carries
+select and wire only, about 700 ps flat. The request registers are copied for
+each bank and stand against its pin edge, so the request path's top share
+holds no spine wire. That wire lies in the cycle from L2 to the copies, which
+holds no logic but buffers because the lane selects the bucket index a cycle
+earlier, and it is why the lanes sit level with the middle of the bank column.
 
 The results and their credits cross the bank row between the reorder buffers
 and the output stage, about 250 to 300 um, and each path crosses once in a
-cycle (see Buffer sizes, Output stage). A handshake that crossed there and
-back in one cycle took 1,309.5 ps in the placed trial before repair (run
-``pimento_pce_floorplan_trial_4``), 448.5 ps of it logic (run
-``pimento_pce_synth_4``), so a crossing cost about 430 ps of wire and buffers
-there. At that figure the push and the credit, derated, still meet setup with
+cycle (see Buffer sizes, Output stage). A handshake that crosses there and
+back in one cycle takes 1,309.5 ps placed, before repair (run
+``pimento_pce_floorplan_trial_4``), of which 448.5 ps is logic (run
+``pimento_pce_synth_4``), so a crossing costs about 430 ps of wire and
+buffers. At that figure the push and the credit, derated, meet setup with
 about 200 ps to spare.
 
 Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
@@ -654,12 +559,13 @@ listed in Integration notes, Ports and budgets.
 Floorplan
 ---------
 
-The floorplan is derived from its parts. The bank's sizes here are first
-estimates for ``WAYS`` = 4, and the first placements gave a bank core of
-247.1 x 118.0 um at 52.9% utilization (run ``pce_bank_place_4``). The top's
-floorplan script reads its sizes from the synthesized netlist (ports, cell
-areas and the nets that cross the middle), rounds them to whole rows
-(0.270 um) and sites and records the values it uses.
+The floorplan is derived from its parts. The bank's sizes below are
+estimates for ``WAYS`` = 4. Placed, the bank has a core of 247.1 x 118.0 um
+at 52.9% utilization (run ``pce_bank_place_4``). The top's floorplan script
+reads its sizes from the synthesized netlist (ports, cell areas and the nets
+that cross the middle), rounds them to whole rows (0.270 um) and sites, and
+records the values it uses. The top's sizes below are those of run
+``pimento_pce_floorplan_trial_13``.
 
 Bank
 ~~~~
@@ -804,10 +710,11 @@ in the channel under ``u_bank0``, run south on M7 over the west strip of
 over a macro that obstructs the layer below it, so the top's range ends at
 M8 with none of M8's tracks offered (see Layers).
 
-Sizes are derived as follows, at the platform's reserve of a quarter of every
-layer's tracks and less the tracks under the supply straps (46.1 per um
+The floorplan script derives the sizes as follows (run
+``pimento_pce_floorplan_trial_13``), at the platform's reserve of a quarter of
+every layer's tracks and less the tracks under the supply straps (46.1 per um
 vertically on M3, M5 and M7, 44.0 horizontally on M2, M4 and M6, 10.5 on M7
-alone):
+alone).
 
 .. list-table::
    :header-rows: 1
@@ -868,16 +775,32 @@ alone):
 
 The spine is the widest that the die goal allows, 34.4 um short of what the
 estimate for the cut through the cache asks. The estimate counts every net
-of the cache with three pins or more as half a crossing, which the strips
-no longer bear out, and it counts more than placement gives. With the cache
-in one band, 3,038 placed nets crossed the middle channel, 1,004 of them the
-cache's entry nets, and the trial global route overflowed 42,743 times at
-the platform's reserve (run ``pimento_pce_floorplan_trial_11``). With the
-cache and the configuration unit's answer select in strips, 2,285 placed
-nets cross there, and the trial global route overflows 5,063 times, most of
-it horizontal, on M6 and M4, over the west edge of the inner banks, where
-their pins stand and the return nets turn west into the strips (run
-``pimento_pce_floorplan_trial_13``). The top does not yet route at the
+of the cache with three pins or more as half a crossing, which the strips do
+not bear out, and it counts more than placement gives. The placed top and its
+trial global route at the platform's reserve give these figures, against a
+cache in one band without its slices:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Placed top
+     - cache in one band
+     - cache and answer select in strips
+   * - run
+     - ``pimento_pce_floorplan_trial_11``
+     - ``pimento_pce_floorplan_trial_13``
+   * - placed nets across the middle channel
+     - 3,038
+     - 2,285
+   * - trial global route overflow
+     - 42,743
+     - 5,063
+
+In one band, 1,004 of the nets across the middle channel are the cache's
+entry nets. With the strips, most of the overflow is horizontal, on M6 and
+M4, over the west edge of the inner banks, where their pins stand and the
+return nets turn west into the strips. The top does not yet route at the
 platform's reserve within the die goal.
 
 Layers
@@ -922,21 +845,43 @@ room for the difference between the project's drop analysis and sign-off's.
 Currents
 ~~~~~~~~
 
-The workload's power at the typical corner is 388.7 mW, which is 555 mA in
-each rail. Each bank takes 82.2 mW (117.5 mA, or 3.9 uA/um2 over its 250 x
-120 um). Each reorder register file takes its Liberty power of 5.5 mW plus
-the 1.0 mW macro power of the limits (9.3 mA), and the top's own cells take
-the rest, about 34 mW.
+The currents follow from the power in the testbench's workload run at the
+typical corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 26 20
+
+   * - Consumer
+     - Power
+     - Current a rail
+     - Source
+   * - whole design
+     - 388.7 mW
+     - 555 mA
+     - run ``pimento_pce_route_2``
+   * - each bank
+     - 82.2 mW
+     - 117.5 mA, or 3.9 uA/um2 over its 250 x 120 um
+     - run ``pce_bank_route_2``
+   * - each reorder register file
+     - 5.5 mW of Liberty power and the 1.0 mW macro power of the limits
+     - 9.3 mA
+     - Liberty, limits
+   * - top's own cells
+     - the rest, about 34 mW
+     -
+     -
 
 The drop analysis does not spread a macro's current over its area. It draws
 the whole current of each supply pin of a bank or register file at the middle
 of that pin, and the pin's own strap carries it from there to the nearest via
-unless a via stands within 0.32 um of that middle. A bank's 117.5 mA
-therefore enters the top's grid at 23 points on one north-south line through
-the middle of the bank, 5.1 mA at each, and a register file's 9.3 mA at 11
-points on the line through its middle.
-The grid is built around these lines, and the derivations below give both the
-drop that the analysis sees and the drop of the current spread over the bank.
+unless a via stands within 0.32 um of that middle. A bank's 117.5 mA therefore
+enters the top's grid at 23 points on one north-south line through the middle
+of the bank, 5.1 mA at each, and a register file's 9.3 mA at 11 points on the
+line through its middle. The grid is built around these lines, and the
+derivations below give both the drop that the analysis sees and the drop of
+the current spread over the bank.
 
 Grid
 ~~~~
@@ -961,35 +906,36 @@ and V7 8.2 ohm and of V8 6.3 ohm.
        to the M8 straps of its rail. Midway between them it is 2.55 mA x 0.74
        x 2.7 um = 5.1 mV. At the M8 phase used the pins stand at most 1.1 um
        (VDD) and 2.3 um (VSS) from one, 3.3 and 5.0 mV by the same count, and
-       the measured drops are lower because the pins' own M6 straps share the
-       current. Spread over the bank, a strap takes 3.9 uA/um2 x 5.4 x 5.4 um
-       = 0.11 mA between M8 straps: 0.06 mV.
+       the measured drops (run ``pimento_pce_grid_1``) are lower because the
+       pins' own M6 straps share the current. Spread over the bank, a strap
+       takes 3.9 uA/um2 x 5.4 x 5.4 um = 0.11 mA between M8 straps, which
+       drops 0.06 mV.
    * - V6 (M6 to M7)
      - 3 x 7 cuts at 0.08 um on each crossing
      - 8.2 / 21 = 0.39 ohm. The analysis puts a whole pin through one
-       crossing: 5.1 mA x 0.39 = 2.0 mV. Spread, 0.11 mA: 0.04 mV.
+       crossing, and 5.1 mA x 0.39 = 2.0 mV. Spread, 0.11 mA drops 0.04 mV.
    * - M7 elsewhere
      - 0.544 um, VDD and VSS 5.4 um apart at a pitch of 10.8 um
-     - the top's own cells, 34 mW over the spine's 42,000 um2 (1.1 uA/um2):
-       a strap takes 1.1 uA/um2 x 10.8 x 5.4 um = 64 uA between M8 straps,
-       0.03 mV
+     - The top's own cells take 34 mW over the spine's 42,000 um2
+       (1.1 uA/um2). A strap takes 1.1 uA/um2 x 10.8 x 5.4 um = 64 uA
+       between M8 straps, 0.03 mV.
    * - M8
      - 1.6 um, VDD and VSS 2.7 um apart at a pitch of 5.4 um, the VDD straps
        at the banks' mean VDD pin phase
      - 0.336 / 1.6 = 0.21 ohm/um. A pin's 5.1 mA runs 1.5 um to the nearest
-       M9 strap of its rail: 1.6 mV. Spread, a strap takes 3.9 uA/um2 x 5.4 um
-       x 12 um = 0.25 mA from half a column spacing: 0.25 x 0.21 x 12 / 2 =
-       0.32 mV.
+       M9 strap of its rail, which drops 1.6 mV. Spread, a strap takes
+       3.9 uA/um2 x 5.4 um x 12 um = 0.25 mA from half a column spacing, and
+       0.25 x 0.21 x 12 / 2 = 0.32 mV.
    * - V7 (M7 to M8)
      - 21 x 7 cuts at 0.078 um
-     - 8.2 / 147 = 0.056 ohm, 5.1 mA: 0.29 mV
+     - 8.2 / 147 = 0.056 ohm, and 5.1 mA drops 0.29 mV
    * - M9
      - 1.6 um at 2.7 um, six straps of the bump's rail under each column
        of pads, and between columns 24 um or more apart one strap of each
        rail
      - 0.356 / 1.6 = 0.22 ohm/um, 0.037 ohm/um for a bundle of six. A bump
        of a full column feeds 3.9 uA/um2 x 49 x 25 um = 4.8 mA, and the
-       bundle carries half of it over half a row: 2.4 mA x 0.037 x 12.5 / 2
+       bundle carries half of it over half a row, 2.4 mA x 0.037 x 12.5 / 2
        = 0.56 mV.
    * - V8 (M8 to M9)
      - 14 x 14 cuts at 0.114 um
@@ -999,8 +945,8 @@ and V7 8.2 ohm and of V8 6.3 ohm.
        pins' middle, at 2.4 um), an M6 strap of 0.288 um along every M4 pin,
        and M7 pairs at 2.56 um astride the middle
      - 0.463 / 0.504 = 0.92 ohm/um on M5 and 8 cuts (1.5 ohm) from each M4
-       pin: a pin's 0.85 mA gives 1.3 mV, and the M6 strap along the pin
-       keeps the M5 run under 0.1 um
+       pin. A pin's 0.85 mA gives 1.3 mV, and the M6 strap along the pin
+       keeps the M5 run under 0.1 um.
 
 Bumps
 ~~~~~
@@ -1016,7 +962,7 @@ register files' middle, and the other columns stand 24 to 25.4 um apart out to
 the die's edges. Every column but the banks' pair takes a bump on every row,
 25 um apart. A rail thus has a bump for every 1,220 um2 in most of the die,
 4.8 mA each over the banks, and 280 bumps in all on the outline of
-``pimento_pce_route_2``.
+``pimento_pce_route_2`` (run ``pimento_pce_grid_1``).
 
 Each site is taken as a pad fed along every M9 strap under it, because a
 single point per site overstates the drop on the thin M9. The analysis feeds
@@ -1045,14 +991,114 @@ pin is also taken off the tree before it is built and fed afterwards, through
 buffers beside the bank's pin edge, at the top's register mean less the bank's
 own mean insertion from its clock report at SS.
 
-In the bank, the builder's tree is corrected before the macro buffers and
-hold repair. The builder places its buffers by its own geometry, and
-legalization moves those that fall on a macro into the channels between the
-macros. The leaves of the way channels' gated branches ended 36 to 53 um from
-their registers, across a macro, and broke the clock slew limit. Each leaf
-buffer more than 15 um from the median of its registers therefore moves
-there. A register more than 25 ps later than the mean then moves to a leaf of
-its branch within 15 um that arrives within 12.5 ps of the mean.
+In the bank, the builder's tree is corrected before the macro buffers and hold
+repair. The builder places its buffers by its own geometry, and legalization
+moves those that fall on a macro into the channels between the macros. A leaf
+of a way channel's gated branch can then stand across a macro from its
+registers, which breaks the clock slew limit (36 to 53 um from its registers
+in the tree of run ``pce_bank_route_3``). Each leaf buffer more than 15 um
+from the median of its registers therefore moves there. A register more than
+25 ps later than the mean then moves to a leaf of its branch within 15 um that
+arrives within 12.5 ps of the mean.
+
+Reset
+-----
+
+There is one reset, ``rst_n``. It is asynchronous at the pin and passes the
+two-flop synchronizer in ``pce_reset_sync``. From there, registered
+synchronous resets go to the lanes and to each bank's ``rst_n``. With one clock
+domain there is one reset domain, and no part of the design can be reset
+alone. A bank's reset comes only from the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Level
+     - While in reset
+     - After reset ends
+   * - top
+     - From the fourth edge after ``rst_n`` falls, ``key_credit`` and
+       ``res_valid`` are low and keys are ignored. FIFOs, pipeline registers,
+       write queues, reorder valid bits, the cache and the output stage are
+       emptied. The positions return to their defaults, the dropped-key
+       counters clear and every bank credit counter is zero.
+     - Each lane returns its eight key credits in eight consecutive cycles,
+       the first from edge 8 or edge 9, counting the first edge with
+       ``rst_n`` high as edge 1 (see Interface, Key credit link). Keys
+       then wait in the lanes until the banks return their credits.
+   * - bank
+     - Request buffers, resolver state and the pipeline are emptied. No
+       request is taken and nothing is granted. The staged value and mask of
+       every way are loaded with the never-matching entry.
+     - The bank writes the never-matching entry into all ways of its 256
+       buckets, one bucket a cycle, and then drives ``req_credit`` to
+       ``4'b1111`` for three cycles (see Interface, Request and return
+       timing). In ``bist`` it does neither.
+
+The rules across reset are those of Interface, Reset and Interface, Key credit
+link. ``rst_n`` is low for at least 16 cycles. The parser clears its credit
+count while ``rst_n`` is low, and a parser that leaves reset up to four cycles
+after ``rst_n`` rises sees every initial credit. A key that arrives while its
+lane is owed no credit is dropped and counted. Between the levels, the top's
+bank credit counters start at zero and only the bank's initial pulses add to
+them, so a difference between the release of the lanes and the release of a
+bank can neither lose nor double a credit. No bank takes a request during its
+sweep, and none arrives then, because the top holds no credit for it.
+
+The test inputs change only while ``rst_n`` is low, and ``rst_n`` stays low for
+at least eight cycles after they return to 0. The synchronizer and the reset
+registers are scan flops and hold shift data until ``rst_n`` has passed
+through them.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 14 14 38
+
+   * - Mode
+     - ``clk``
+     - ``test_mode``
+     - ``test_scan_enable``
+     - ``test_bist_mode``
+     - What runs
+   * - ``func``
+     - 1.0 GHz
+     - 0
+     - 0
+     - 0
+     - classification
+   * - ``shift``
+     - 100 MHz
+     - 1
+     - 1
+     - 0
+     - the four scan chains shift
+   * - ``bist``
+     - 1.0 GHz
+     - 0
+     - 0
+     - 1
+     - memory BIST march
+
+The three test inputs are static in each mode. They reach the banks as
+buffered nets with no register, so case analysis at the top's ports holds
+every scan enable and clock-gate test pin at both levels. A registered copy
+would be a scan flop and would shift with the chain.
+
+While ``test_mode`` is high, ``key_credit`` and ``res_valid`` are low and
+every clock gate is open. While ``test_bist_mode`` is high, ``key_credit`` and
+``res_valid`` are low, keys are ignored, no lane issues a request, and the
+banks run no reset sweep, grant nothing and return no credit. A mode change is
+made with ``rst_n`` low, as given under Reset. The macros hold test patterns
+after BIST, so a reset in ``func`` must follow before the design classifies.
+
+Scan capture (``test_mode`` high, ``test_scan_enable`` low) is applied at the
+shift clock of 100 MHz and has no constrained mode of its own. Its paths are
+the functional ones, timed at 1.0 GHz in ``func``. Hold in capture, with the
+clock gates open and the outputs held low, is not timed separately.
 
 Memory BIST
 -----------
@@ -1189,9 +1235,9 @@ Level             Planned cells   Cell ceiling     Macros   Die area goal
 whole design      about 105,000                    52
 ================  ==============  ===============  =======  ==================
 
-The planned counts are those of the first synthesis. The requirements'
-estimates were 20,000 cells for a bank, 16,000 for the top and 96,000 placed
-in all. The top's estimate left out most of the storage that its function
+The planned counts are those of the first synthesis. The requirements
+estimate 20,000 cells for a bank, 16,000 for the top and 96,000 placed in
+all. The top's estimate left out most of the storage that its function
 needs (table below), about 14,300 flip-flops, so its planned size follows the
 first synthesis and its ceiling is twice that. No logic is added or removed
 to move a count. The die area goals hold the top near 1.6:1 at the banks'
@@ -1220,26 +1266,37 @@ top: configuration                     about 330
 top total                              about 14,300
 =====================================  ===========
 
-The flow's synthesis gave 12,463 cells for ``pce_bank`` with 4,742 flip-flops
-(13,754 placed, run ``pce_bank_place_4``) and 55,430 cells for the top's own
-logic with 13,453 flip-flops (run ``pimento_pce_place_4``), about 50,600
-without buffers and ties, so the whole design came to about 105,000 cells.
-Without the wide AND-OR cells the top came to 57,263 cells (run
-``pimento_pce_route_2``). The request registers copied for each bank bring it
-to 72,160 cells with 15,204 flip-flops (run ``pimento_pce_synth_3``), most of
-the growth in the 16 bucket index selects, and the whole design to about
-122,000 cells. The output stage's fourth skid entry of each lane and the
-reorder buffers' credit counts bring the top to 72,817 cells with 15,408
-flip-flops (run ``pimento_pce_synth_4``).
+The flow's synthesis gave these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 16 30
+
+   * - Level
+     - Cells
+     - Flip-flops
+     - Run
+   * - ``pce_bank``
+     - 12,463 (13,754 placed)
+     - 4,742
+     - ``pce_bank_place_4``
+   * - ``pimento_pce`` own
+     - 55,430 (about 50,600 without buffers and ties)
+     - 13,453
+     - ``pimento_pce_place_4``
+   * - whole design
+     - about 105,000
+     -
+     -
 
 ``WAYS`` sets the rule capacity (256 x ``WAYS`` per bank) and nothing in
 throughput or latency. It is planned at 4 and may be set from 3 to 6 once,
-after the first synthesis of ``pce_bank``: the value whose design comes
+after the first synthesis of ``pce_bank``. The value whose design comes
 nearest the planned size as a whole (cells and macros of both levels) is
 taken, and both levels are rebuilt with it. ``WAYS`` stays at 4. Five or six
 ways would bring the bank nearer 20,000 cells, but raise the macros from 52
-to 64 or 76 and the bank's macro area by a quarter or a half. Each
-way changes a bank by about 15% of its cells and about 50 um of width, and
+to 64 or 76 and the bank's macro area by a quarter or a half. Each way
+changes a bank by about 15% of its cells and about 50 um of width, and
 changes the BIST fail bits (3 x ``WAYS`` per bank, 12 x ``WAYS`` + 4 at the
 top). Any value other than 4 needs the floorplan derived again, because the
 die's width follows the bank's.
