@@ -29,7 +29,9 @@ Neither level is signed off. Every miss is listed in `signoff/pending`, and
 the figures below name the run that made them (rows of `runs/runs.csv`; bench,
 coverage and mutant figures are CI's). The figures in this section come from
 the runs named, made with the flow of the commits they name; the README was
-last brought up to date at commit 8d529f1.
+last brought up to date at commit 5a8dacd. CI passed on commit 7cfad04 in a
+fresh clone in 25.9 min; the commits after it change documents, run records
+and pending rows only.
 
 - `pce_bank` (run `pce_bank_eco_4`, flow of commit 7cfad04): the ECO stage
   on the routed database of `pce_bank_route_5`, now a stage of
@@ -56,7 +58,9 @@ last brought up to date at commit 8d529f1.
   `pimento_pce_floorplan_trial_11`) to 13,742 and then 5,063 (runs
   `pimento_pce_floorplan_trial_12` and `_13`). What is left is mostly
   horizontal over the inner banks' pin edges. Setup before repair is
-  -406.9 ps, in a reorder buffer's reservation. The nine reset registers
+  -406.9 ps, in a reorder buffer's reservation, and -2.8 ps after the
+  flow's placement repair; the builder's tree on it leaves 239.6 ps of
+  register skew (run `pimento_pce_cts_5`). The nine reset registers
   are kept apart in synthesis, which had merged them into one.
 - `make views` builds the hand-off views of both levels and checks them
   (Integration notes, Views). It was run on `pce_bank_route_5` and
