@@ -215,8 +215,11 @@ that run has not been made yet. Testbench results are from commit cd86474.
        the request registers move to the bank pins, copied per bank, each
        copy taking its own bank's bucket index.
      - The lane-to-copy cycle's logic is 547.2 ps before wire in the
-       synthesized netlist (run ``pimento_pce_synth_3``). Placed and flat
-       timing of DR-1, DR-2 and that cycle have not run on this RTL yet.
+       synthesized netlist (run ``pimento_pce_synth_3``). After setup repair
+       of the placed top (run ``pimento_pce_cts_5``) no path of the top is
+       worse than -2.8 ps in the flow's placement estimate. Flat timing of
+       DR-1, DR-2 and that cycle with extracted parasitics has not run on
+       this RTL.
    * - FR-4
      - The size table stood below the recorded synthesis (55,430 cells in
        run ``pimento_pce_place_4``, not 50,000), and the request copies add
@@ -237,7 +240,9 @@ that run has not been made yet. Testbench results are from commit cd86474.
        cache from Interface alone matched the RTL every cycle over ten random
        runs and one directed run with extreme masks, flushes and resets, and
        caught three broken copies.
-     - Placed and flat timing of both cycles, not yet run on this RTL.
+     - After setup repair of the placed top (run ``pimento_pce_cts_5``) no
+       path of the top is worse than -2.8 ps in the flow's placement
+       estimate. Flat timing of both cycles has not run on this RTL.
    * - BI-1
      - The pipeline model still checked the old schedule, the bank selected
        at L2 and the index at L3. A drain that left a key in a lookup
@@ -253,9 +258,11 @@ that run has not been made yet. Testbench results are from commit cd86474.
        and left out its worst path, the valid from the credit count and the
        issue.
      - minor
-     - The row holds the valid path (194.7 ps of logic, run
-       ``pimento_pce_synth_5``) and the derate, 415 to 451 of 970 ps.
-     - Placed timing of the cycle, not yet run on this RTL.
+     - The row holds the valid path (197.8 ps of logic, run
+       ``pimento_pce_synth_6``) and the derate, 419 to 455 of 970 ps.
+     - After setup repair of the placed top (run ``pimento_pce_cts_5``) no
+       path of the top is worse than -2.8 ps in the flow's placement
+       estimate. Timing with extracted parasitics has not run on this RTL.
    * - BI-3
      - The change adds a cycle with no budget row, from the FIFO head through
        the bank select into the lookup register, 559.3 ps of logic (run
@@ -263,7 +270,9 @@ that run has not been made yet. Testbench results are from commit cd86474.
        pins.
      - minor
      - A row of Specification, Timing budgets, 666 to 740 of 970 ps.
-     - Placed timing of the cycle, not yet run on this RTL.
+     - After setup repair of the placed top (run ``pimento_pce_cts_5``) no
+       path of the top is worse than -2.8 ps in the flow's placement
+       estimate. Timing with extracted parasitics has not run on this RTL.
    * - BI-4
      - Every lane now takes all 224 bucket-position bits, where each copy took
        its own bank's 56, and each lane's index goes to all four copies. The

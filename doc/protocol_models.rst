@@ -177,19 +177,20 @@ Runs and results
 
 ``model/pce_pipeline.m`` as written holds a rule write and a position write in
 one run, with result-port stalls. That run takes past the limit, so
-``make model`` runs the model in three parts. Run once outside ``make model``
-with two verifier threads, the whole model explored 1,946,716 states and fired
-5,900,985 rules in 365 seconds with no error. The figures below are from one
-run of ``make model`` with one verifier thread, on the model with the bank
-selected as a key loads into L1.
+``make model`` runs the model in three parts. Run by name outside ``make
+model`` (``pipeline_whole``) with two verifier threads, the whole model
+explored 1,946,716 states and fired 5,900,985 rules in 401 seconds with no
+error. The figures below are from one run of ``make model`` with one verifier
+thread (run ``protocol_models_1``), on the model with the bank selected as a
+key loads into L1.
 
 =====================  ==========================  =========  ==========  ======
 Run                    Settings                    States     Rules       s
 =====================  ==========================  =========  ==========  ======
-messages               as written                  3,358,943  17,531,330  192
-pipeline_lookups       no configuration packets    82,302     270,163     20
-pipeline_writes        one rule write              487,836    1,456,031   122
-pipeline_positions     one position write          667,126    2,042,810   177
+messages               as written                  3,358,943  17,531,330  170
+pipeline_lookups       no configuration packets    82,302     270,163     25
+pipeline_writes        one rule write              487,836    1,456,031   134
+pipeline_positions     one position write          667,126    2,042,810   196
 =====================  ==========================  =========  ==========  ======
 
 All four end with no error and prove the liveness property. Each broken

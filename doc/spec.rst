@@ -486,10 +486,10 @@ placed design.
      - 122 to 128 of 350
    * - request copy cycle, in the top
      - the valid, the worst path, from a credit count through the issue into
-       the copy's valid register (194.7 in the synthesized netlist, run
-       ``pimento_pce_synth_5``), buffers to four copies about 60, up to
+       the copy's valid register (197.8 in the synthesized netlist, run
+       ``pimento_pce_synth_6``), buffers to four copies about 60, up to
        250 um of wire 125 to 160, setup 16
-     - 415 to 451 of 970
+     - 419 to 455 of 970
    * - bank select cycle, in the top
      - FIFO read pointer through the FIFO head and the bank select into the
        lookup register's bank (559.3 in the synthesized netlist, run
@@ -607,8 +607,8 @@ flops of 0.365 um2 and 15,000 other cells near 0.08 um2) the cells cover about
 3,000 um2. Macros and cells fill 52% of the 30,090 um2 core, which is the
 utilization that the floorplan check holds.
 
-All 922 pins are on the west edge, on M4 and M6, where 118 um offers about
-2,450 M4 and 1,840 M6 tracks. The order of the pins is the same for all four
+All 922 pins are on the west edge on M4, where 118 um offers about
+2,450 tracks, so a pin takes one track in 2.67. The order of the pins is the same for all four
 banks, because one abstract is placed four times.
 
 Top
@@ -694,7 +694,7 @@ region and could stand only in those free rows, and the fences are released
 before detailed placement, which then legalizes the repair buffers where
 they stand.
 
-The output stage's 212 wires leave the reorder buffers and cross in the
+The output stage's 208 wires leave the reorder buffers and cross in the
 middle channel, which is level with them. The output stage sits in the east
 column beside the result pins, sized to its cells at the placement density
 over the middle channel and three quarters of each inner bank. The outer

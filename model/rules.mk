@@ -66,6 +66,12 @@ model_source_pipeline_wait_bound := pce_pipeline
 model_constants_pipeline_wait_bound := COMMITS=0 POSITION_WRITES=0 WAIT_GRANTS=1
 model_expect_pipeline_wait_bound := request waits for more grants than the interface allows
 
+# the pipeline model as written, past the time limit of make model, run by name:
+# make build/model/pipeline_whole.result MODEL_SECONDS=900
+model_source_pipeline_whole := pce_pipeline
+model_constants_pipeline_whole :=
+model_expect_pipeline_whole :=
+
 MODEL_RUNS := messages pipeline_lookups pipeline_writes pipeline_positions \
   messages_drain_issued messages_drain_lanes pipeline_drain_issued \
   pipeline_drain_lookups pipeline_drain_mixed pipeline_drain_lanes pipeline_stop_holds \

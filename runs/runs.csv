@@ -81,3 +81,5 @@ pce_bank_eco_4,pce_bank,signoff,-16.8,-61.8,7.7,,0,3748.6,,7cfad04
 pimento_pce_floorplan_trial_13,pimento_pce,place,-406.9,-368531.4,-18.3,,,11593.9,64779,30f2758
 pimento_pce_floorplan_trial_13,pimento_pce,global_route_placed,,,,5063,,,,30f2758
 pimento_pce_cts_5,pimento_pce,place_repair,-2.8,-11.3,0.1,,,,,30f2758
+protocol_models_1,both,model,,,,,,,,2fe32cb
+pimento_pce_synth_6,pimento_pce,synth,,,,,,8821.5,57003,efcd204
