@@ -84,3 +84,4 @@ pimento_pce_cts_5,pimento_pce,place_repair,-2.8,-11.3,0.1,,,,,30f2758
 protocol_models_1,both,model,,,,,,,,2fe32cb
 pimento_pce_synth_6,pimento_pce,synth,,,,,,8821.5,57003,efcd204
 pimento_pce_place_7,pimento_pce,place,-459.4,-375978.4,-18.7,,,11571.0,64695,efcd204
+pce_bank_route_6,pce_bank,signoff,-16.1,-16.1,13.6,,0,3691.2,21438,efcd204

@@ -29,10 +29,20 @@ Neither level is signed off. Every miss is listed in `signoff/pending`, and
 the figures below name the run that made them (rows of `runs/runs.csv`; bench,
 coverage and mutant figures are CI's). The figures in this section come from
 the runs named, made with the flow of the commits they name; the README was
-last brought up to date at commit 5a8dacd. CI passed on commit 7cfad04 in a
-fresh clone in 25.9 min; the commits after it change documents, run records
-and pending rows only.
+last brought up to date at the commit that records `pce_bank_route_6`. CI
+passed on commit 0fa4cac in a fresh clone in 29.0 min, with two flow runs
+beside it on the same machine (25.9 min alone on 7cfad04); the commits after
+it change run records, pending rows and this file only.
 
+- `pce_bank` from an empty build folder (run `pce_bank_route_6`, commit
+  efcd204): the partition's half of `make signoff` stops in the ECO stage,
+  whose detailed route ends with one M2 end-of-line fault between a held net
+  and a new one. Sign-off of the router's database passes 25 checks. The
+  port registers are within 47.8 ps of their mean and setup into the
+  registers is met, so only two misses remain, the return outputs by
+  16.1 ps on 1 of 340 endpoints and the clock slew of one lockup latch
+  (61.3 ps against 60), both of which the ECO stage repaired in the run
+  before. Hold is +13.6 ps at FF and the drop 0.21% and 0.29%.
 - `pce_bank` (run `pce_bank_eco_4`, flow of commit 7cfad04): the ECO stage
   on the routed database of `pce_bank_route_5`, now a stage of
   `make signoff`. Its whole `signoff run` passes 25 checks, among them hold
@@ -69,10 +79,10 @@ and pending rows only.
 | area | state |
 |---|---|
 | specification, interface, review table | written (`doc/`), with the scan and BIST maps; the review table holds the floorplan change's findings FR-1 to FR-4, the rule cache review's RC-1 and the bucket index review's BI-1 to BI-5 |
-| protocol models | all runs pass and the ten broken variants fail as expected, on the pipeline with the bank selected as a key loads into L1 |
+| protocol models | all runs pass and the ten broken variants fail as expected, on the pipeline with the bank selected as a key loads into L1 (run `protocol_models_1`) |
 | RTL | complete at `WAYS` = 4; changed after the freeze at the top only (see RTL freeze) |
 | bench | 12 runs pass in Verilator; coverage and mutants pass at both levels in CI; the top's three surviving mutants are the listed ones of `bench_mutants_1` |
-| `pce_bank` | routed clean, whole sign-off run: 25 checks pass; clocks (port skew 81.9 ps) and slack (-16.8 ps) fail (run `pce_bank_eco_4`) |
+| `pce_bank` | from an empty build: routed clean, 25 checks pass, outputs -16.1 ps on one endpoint and one clock pin at 61.3 ps fail, because the ECO stage stopped on one M2 fault (run `pce_bank_route_6`); before, with the ECO: port skew 81.9 ps and slack -16.8 ps (run `pce_bank_eco_4`) |
 | `pimento_pce` | placed with the cache in strips, trial global route 5,063 overflow (run `pimento_pce_floorplan_trial_13`); last routed database `pimento_pce_route_2` on the old RTL and floorplan |
 | netlist checks | scan shift, four-state reset, BIST of all 52 macros with a planted fault, and macro paths passed on both routed netlists of `pimento_pce_route_2` (run `netlist_checks_3`); not run since |
 | flat timing | last run on `pimento_pce_route_2`; fails (DR-1 setup -907.0 ps, DR-2 hold -111.2 ps) |
@@ -99,7 +109,15 @@ Open, with their figures and causes:
 - The ECO stage reads its parasitics with 188 nets of cloned clock gates
   unannotated, and saw setup 24 ps worse than sign-off in
   `pce_bank_eco_4` (`runs/pce_bank_eco_3.rst`).
-- `make signoff` has not run from a clean checkout; no release is declared.
+- `make signoff` from an empty build folder stops in the partition's ECO
+  stage on one M2 end-of-line fault against wiring the stage holds fixed
+  (run `pce_bank_route_6`). A retry that gave the held nets near the fault
+  their guides back was refused by the router (DRT-0218) and is not in the
+  flow. No release is declared.
+- The top rebuilt on an empty build folder with the partition's placed views
+  gives the same synthesis and floorplan as trial 13, and its trial global
+  route stops at GRT-0228, an edge usage of 65,535 (run
+  `pimento_pce_place_7`).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -118,7 +136,7 @@ Open, with their figures and causes:
 | layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7 | `pce_bank_route_3`, `pimento_pce_route_2` |
 | SLVT | at most 28% of cells | `pce_bank` 10.3% (2,281 of 22,140); `pimento_pce` 0% | `pce_bank_route_3`, `pimento_pce_route_2` |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.27% VDD, 0.28% VSS; `pimento_pce` 6.85% VDD, 7.22% VSS (over, old grid) | `pce_bank_eco_4`, `pimento_pce_route_2` |
-| scan | four chains per level, lengths within 10% | `pce_bank` 1,217 and 1,218 flops with 28 lockup latches; top 8,245 and 8,249 flops a chain through chain k of each bank | `netlist_checks_3` |
+| scan | four chains per level, lengths within 10% | `pce_bank` 1,217 and 1,218 flops with 28 lockup latches; top 8,731 to 8,736 flops a chain through chain k of each bank on the current placed netlists (`doc/scan_map.rst`, commit 0126801); 8,245 and 8,249 on the routed netlists of `netlist_checks_3` | `netlist_checks_3` |
 | four-state reset | no control output unknown after reset | passes on both routed netlists | `netlist_checks_3` |
 | clock tree | port registers within 50 ps of their mean, clock slew within 60 ps at TT, bank registers level with the top's | `pce_bank`: port registers 81.9 ps, clock slew 40.4 ps (81.2 ps on a lockup latch before the ECO gave it a buffer), register insertion 388.0 ps mean with 128.7 ps skew in `pce_bank_route_5` (SS, the flow's extraction); top: 776.5 ps mean, 242.9 ps skew, bank registers 101.2 to 168.7 ps ahead of the top's mean; on a placed trial, the new partition pin feed put the banks' registers -4.2 to +37.4 ps off the top's mean (`pimento_pce_cts_4`) | `pce_bank_eco_4`, `pimento_pce_route_2` |
 
