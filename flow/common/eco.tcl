@@ -1,6 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
-file delete -force $::env(RESULTS_DIR)/5_4_eco.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -170,14 +169,25 @@ dict for {name net} $touched {
 utl::info FLW 881 "eco: [expr {[llength [$block getInsts]] - [dict size $before] + $removed}] cells added, $removed removed, [dict size $touched] nets rerouted"
 
 global_route -end_incremental
-write_guides $::env(RESULTS_DIR)/5_4_eco.guide
 
-# changed cells, 0.1 um wider, binned by 2 um
+# Changed cells and every cell on a rerouted net, 0.1 um wider, binned by 2 um. A cell that only
+# had a pin moved to a new net needs its neighbours' M1 and M2 wiring free as well: held wiring
+# of another net on the same cell stopped pce_bank_route_6 with an M2 end-of-line fault.
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {round(0.1 * $dbu)}]
 set bin [expr {2 * $dbu}]
-set near [dict create]
+set near_cells [dict create]
 foreach inst $changed {
+  dict set near_cells [$inst getName] $inst
+}
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set near_cells [$inst getName] $inst
+  }
+}
+set near [dict create]
+foreach inst [dict values $near_cells] {
   set box [$inst getBBox]
   set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   lassign $area x1 y1 x2 y2
@@ -309,28 +319,40 @@ if {[llength $unguided] > 0} {
   utl::error FLW 884 "eco: [llength $unguided] unwired nets without guides, first [lindex $unguided 0]"
 }
 
-source [file join [file dirname [info script]] pin_access.tcl]
-clear_pin_access $block
+# The pin access of the route stage is cleared, so that the router computes it afresh for every
+# cell. New and resized cells have no index into it, and the router crashed writing such a mixed
+# set back at the end of its run (dbITerm::setAccessPoint).
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  $inst setPinAccessIdx -1
+}
+dict for {name master} $masters {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      for {set k 0} {$k < [llength [$mpin getPinAccess]]} {incr k} {
+        $mpin clearPinAccess $k
+      }
+    }
+  }
+}
+foreach access [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
+if {[detailed_route_num_drvs] > 0} {
+  utl::error FLW 885 "eco: detailed routing ended with [detailed_route_num_drvs] violations"
+}
 
 foreach {net wire} $frozen {
   $net destroySWires
   $net clearSpecial
   $wire attach $net
-}
-
-# A violation against a held net's fixed wiring cannot be repaired by moving only the new wires
-# (pce_bank_route_6: one M2 end-of-line spacing). The database is then written as it stands, and
-# eco_repair.tcl routes it once more in a session of its own with every net's wiring in place.
-if {[detailed_route_num_drvs] > 0} {
-  utl::warn FLW 887 "eco: detailed routing ended with [detailed_route_num_drvs] violations, left to the repair pass"
-  write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  exit
 }
 
 filler_placement $::env(FILL_CELLS)

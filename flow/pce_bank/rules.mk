@@ -42,14 +42,10 @@ bank-route:
 	$(BANK_FLOW) route
 
 # Slew, setup and hold repair on the routed database, which rewrites 5_route.odb from the router's
-# 5_3_fillcell.odb. The parasitics before and after are extracted in sessions of their own. When
-# the ECO's detailed route leaves violations it writes 5_4_eco.odb instead, and the repair pass
-# routes that once more.
+# 5_3_fillcell.odb. The parasitics before and after are extracted in sessions of their own.
 bank-eco:
 	$(BANK_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before PCE_ECO_STAGE=5_3_fillcell PCE_ECO_LABEL=before
 	$(BANK_RUN)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	if [ -f $(BANK_RESULTS)/5_4_eco.odb ]; then \
-		$(BANK_RUN)/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco_repair; fi
 	$(BANK_RUN)/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after PCE_ECO_STAGE=5_route PCE_ECO_LABEL=after
 
 bank-final:
