@@ -710,6 +710,16 @@ in the channel under ``u_bank0``, run south on M7 over the west strip of
 over a macro that obstructs the layer below it, so the top's range ends at
 M8 with none of M8's tracks offered (see Layers).
 
+A net on M7 over a bank can reach the spine only on a horizontal layer, and
+over a bank that blocks M1 to M6 the only one left is M8, which carries the
+supply. A bank therefore keeps its own signals off M6 over its west 13.0 um,
+where only its M6 supply straps run, and the top's nets step between M7 and
+M6 there at any height. The strip lies in the bank's band of port registers,
+which ends at the first macro 40.3 um from the west edge. The routing
+obstruction that keeps it free is made after the bank's grid, and the
+bank's abstract leaves it out of its M6 obstruction once no signal wire of
+the routed bank lies in it (``flow/common/write_abstract.tcl``).
+
 The floorplan script derives the sizes as follows (run
 ``pimento_pce_floorplan_trial_13``), at the platform's reserve of a quarter of
 every layer's tracks and less the tracks under the supply straps (46.1 per um
@@ -814,8 +824,9 @@ M3         signals                                   signals, spine buses
 M4         signals, macro pins, bank pins            signals, channel crossings
 M5         signals, supply straps                    signals, spine buses,
                                                      supply straps
-M6         signals, bank pins, supply straps (the    signals, channel crossings,
-           bank's supply pins)                       supply straps
+M6         signals outside the west strip, supply    signals, channel crossings,
+           straps (the bank's supply pins)           steps to M7 over the banks'
+                                                     west strip, supply straps
 M7                                                   signals, spine buses,
                                                      nets over the banks' west
                                                      strip, supply straps

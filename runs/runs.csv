@@ -85,3 +85,5 @@ protocol_models_1,both,model,,,,,,,,2fe32cb
 pimento_pce_synth_6,pimento_pce,synth,,,,,,8821.5,57003,efcd204
 pimento_pce_place_7,pimento_pce,place,-459.4,-375978.4,-18.7,,,11571.0,64695,efcd204
 pce_bank_route_6,pce_bank,signoff,-16.1,-16.1,13.6,,0,3691.2,21438,efcd204
+pimento_pce_place_8,pimento_pce,place,-379.9,-337580.6,-18.8,2270,,11571.7,64697,aec2ecd
+pimento_pce_place_9,pimento_pce,place,-459.4,-375978.4,-18.7,530,,11571.0,64695,aec2ecd

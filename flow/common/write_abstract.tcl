@@ -60,6 +60,63 @@ if {$stage ne "3_place"} {
 write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+
+  # A routing obstruction along the west edge over the die's height (the bank's strip on M6) is
+  # left out of the abstract's obstruction on its layer, once no signal wire is found in it.
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set free {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] == [$die xMin] && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
+      lappend free [[$box getTechLayer] getName] [$box xMax]
+    }
+  }
+  if {[llength $free] > 0} {
+    set path_itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    foreach {layer edge} $free {
+      set inside 0
+      foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire == "NULL"} {
+          continue
+        }
+        $path_itr begin $wire
+        while {[$path_itr getNextPath $path]} {
+          while {[$path_itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer && [$shape xMin] < $edge} {
+              incr inside
+            }
+          }
+        }
+      }
+      if {$inside > 0} {
+        utl::error FLW 926 "abstract: $inside signal shapes on $layer inside the free strip of [expr {$edge / double($dbu)}] um"
+      }
+    }
+    set lef [open $folder/$design.lef]
+    set text [read $lef]
+    close $lef
+    set origin [expr {[$die xMin] / double($dbu)}]
+    set start [string first "\n  OBS" $text]
+    set head [string range $text 0 [expr {$start - 1}]]
+    set text [string range $text $start end]
+    foreach {layer edge} $free {
+      set cut [format %g [expr {$edge / double($dbu)}]]
+      set pattern "(LAYER $layer ;\\n\\s+RECT\\s+)[format %g $origin] "
+      if {$start < 0 || [regsub -all -- $pattern $text "\\1$cut " text] == 0} {
+        utl::error FLW 927 "abstract: no $layer obstruction from the west edge in $folder/$design.lef"
+      }
+      utl::info FLW 928 "abstract: $layer left free of obstruction over $cut um from the west edge"
+    }
+    set lef [open $folder/$design.lef w]
+    puts -nonewline $lef $head$text
+    close $lef
+  }
 }
 set note [open $folder/${design}_$corner.source w]
 puts $note "$stage $database [file mtime $database] $parasitics $::env(PCE_VIEW_SDC)"

@@ -40,6 +40,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # grid and layers
 export PDN_TCL = $(PCE_ROOT)/flow/pce_bank/pdn.tcl
+export POST_PDN_TCL = $(PCE_ROOT)/flow/pce_bank/post_pdn.tcl
+export PCE_WEST_STRIP = 13.0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 # The tree is estimated on M5 and routed on M5 and M6, so that its routed delays follow the
