@@ -43,7 +43,7 @@ SPEF files in OpenSTA and stops on any SPEF name that the netlist lacks.
      - ``<level>.lef``
      - Sign-off's export of the final database, with every occupied layer
        blocked, written in the slow session below. In the partition's, M6 is
-       open over the west 13.0 um, where it has supply straps only.
+       open in 21 bands of its west 13.0 um, which hold no wiring of its own.
    * - timing
      - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
      - Sign-off's export of the final database and its SPEF, one corner in

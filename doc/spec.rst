@@ -712,13 +712,16 @@ M8 with none of M8's tracks offered (see Layers).
 
 A net on M7 over a bank can reach the spine only on a horizontal layer, and
 over a bank that blocks M1 to M6 the only one left is M8, which carries the
-supply. A bank therefore keeps its own signals off M6 over its west 13.0 um,
-where only its M6 supply straps run, and the top's nets step between M7 and
-M6 there at any height. The strip lies in the bank's band of port registers,
-which ends at the first macro 40.3 um from the west edge. The routing
-obstruction that keeps it free is made after the bank's grid, and the
-bank's abstract leaves it out of its M6 obstruction once no signal wire of
-the routed bank lies in it (``flow/common/write_abstract.tcl``).
+supply. A bank therefore keeps its own signals out of bands of M6 over its
+west 13.0 um, and the top's nets step between M7 and M6 there. The bands
+are the upper halves of the gaps between the bank's M6 strap pairs, 21
+bands of 2.26 um at its 5.4 um strap pitch. The bank keeps the lower halves
+for its own wiring, because its clock routes on M5 and M6 only and the
+strip holds port registers. The strip ends well before the first macro,
+40.3 um from the west edge. The bands are routing obstructions made after
+the bank's grid (``flow/pce_bank/post_pdn.tcl``), and the bank's abstract
+leaves them out of its M6 obstruction once no signal wire of the bank lies
+in them (``flow/common/write_abstract.tcl``).
 
 The floorplan script derives the sizes as follows (run
 ``pimento_pce_floorplan_trial_13``), at the platform's reserve of a quarter of
@@ -824,9 +827,9 @@ M3         signals                                   signals, spine buses
 M4         signals, macro pins, bank pins            signals, channel crossings
 M5         signals, supply straps                    signals, spine buses,
                                                      supply straps
-M6         signals outside the west strip, supply    signals, channel crossings,
-           straps (the bank's supply pins)           steps to M7 over the banks'
-                                                     west strip, supply straps
+M6         signals outside the bands of the west     signals, channel crossings,
+           strip, supply straps (the bank's supply   steps to M7 in the banks'
+           pins)                                     west strip, supply straps
 M7                                                   signals, spine buses,
                                                      nets over the banks' west
                                                      strip, supply straps

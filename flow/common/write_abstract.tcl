@@ -61,23 +61,23 @@ write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
 
-  # A routing obstruction along the west edge over the die's height (the bank's strip on M6) is
-  # left out of the abstract's obstruction on its layer, once no signal wire is found in it.
+  # Routing obstructions from the west edge (the bank's bands on M6) are left out of the abstract's
+  # obstruction on their layer, once no signal wire is found in them.
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
-  set free {}
+  set free [dict create]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] == [$die xMin] && [$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} {
-      lappend free [[$box getTechLayer] getName] [$box xMax]
+    if {[$box xMin] == [$die xMin]} {
+      dict lappend free [[$box getTechLayer] getName] [list [$box xMax] [$box yMin] [$box yMax]]
     }
   }
-  if {[llength $free] > 0} {
+  if {[dict size $free] > 0} {
     set path_itr [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set path_shape [odb::new_dbWirePathShape]
-    foreach {layer edge} $free {
+    dict for {layer bands} $free {
       set inside 0
       foreach net [$block getNets] {
         set wire [$net getWire]
@@ -88,30 +88,50 @@ if {$corner eq "slow"} {
         while {[$path_itr getNextPath $path]} {
           while {[$path_itr getNextShape $path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer && [$shape xMin] < $edge} {
-              incr inside
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
+              continue
+            }
+            foreach band $bands {
+              lassign $band edge low high
+              if {[$shape xMin] < $edge && [$shape yMin] < $high && [$shape yMax] > $low} {
+                incr inside
+              }
             }
           }
         }
       }
       if {$inside > 0} {
-        utl::error FLW 926 "abstract: $inside signal shapes on $layer inside the free strip of [expr {$edge / double($dbu)}] um"
+        utl::error FLW 926 "abstract: $inside signal shapes on $layer inside its free bands"
       }
     }
+
     set lef [open $folder/$design.lef]
     set text [read $lef]
     close $lef
-    set origin [expr {[$die xMin] / double($dbu)}]
     set start [string first "\n  OBS" $text]
     set head [string range $text 0 [expr {$start - 1}]]
     set text [string range $text $start end]
-    foreach {layer edge} $free {
-      set cut [format %g [expr {$edge / double($dbu)}]]
-      set pattern "(LAYER $layer ;\\n\\s+RECT\\s+)[format %g $origin] "
-      if {$start < 0 || [regsub -all -- $pattern $text "\\1$cut " text] == 0} {
+    set origin [format %g [expr {[$die xMin] / double($dbu)}]]
+    dict for {layer bands} $free {
+      set pattern "LAYER $layer ;\\n(\\s+)RECT\\s+$origin (\\S+) (\\S+) (\\S+) ;"
+      if {$start < 0 || ![regexp -- $pattern $text whole indent bottom right top]} {
         utl::error FLW 927 "abstract: no $layer obstruction from the west edge in $folder/$design.lef"
       }
-      utl::info FLW 928 "abstract: $layer left free of obstruction over $cut um from the west edge"
+      set edge [format %g [expr {[lindex $bands 0 0] / double($dbu)}]]
+      set rects "LAYER $layer ;\n${indent}RECT  $edge $bottom $right $top ;"
+      set from $bottom
+      foreach band [lsort -integer -index 1 $bands] {
+        set low [expr {[lindex $band 1] / double($dbu)}]
+        if {$low > $from} {
+          append rects "\n${indent}RECT  $origin $from $edge [format %g $low] ;"
+        }
+        set from [format %g [expr {[lindex $band 2] / double($dbu)}]]
+      }
+      if {$from < $top} {
+        append rects "\n${indent}RECT  $origin $from $edge $top ;"
+      }
+      set text [string map [list $whole $rects] $text]
+      utl::info FLW 928 "abstract: $layer left free of obstruction in [llength $bands] bands west of $edge um"
     }
     set lef [open $folder/$design.lef w]
     puts -nonewline $lef $head$text
