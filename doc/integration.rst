@@ -7,11 +7,11 @@ from ``rst_n``. It places four copies of the hardened partition ``pce_bank``,
 whose views are handed off beside the top's. Ports, formats and the behavior
 at the ports are specified in Interface.
 
-Neither level is signed off. The top's figures below come from the last
+The partition is signed off (run ``pce_bank_route_7``), and its figures
+below come from that run. The top is not. Its figures come from the last
 routed top, run ``pimento_pce_route_2``, which holds the partition of
-``pce_bank_route_2`` and RTL older than the current. The partition's figures
-come from the last partition, that of run ``pce_bank_eco_4``. Every figure
-names the run that made it.
+``pce_bank_route_2`` and RTL older than the current. Every figure names the
+run that made it.
 
 Views
 -----
@@ -248,8 +248,8 @@ these.
      - 5.50 to 6.15% VDD, 8.42 to 9.21% VSS against 2%
      - ``pimento_pce_route_2`` with ``pce_bank_route_2``
    * - inside the partition, sign-off
-     - 0.27% VDD, 0.28% VSS against 0.5%
-     - ``pce_bank_eco_4``
+     - 0.21% VDD, 0.29% VSS against 0.5%
+     - ``pce_bank_route_7``
 
 The new grid has not been routed, and sign-off's drop check has not run on
 it.
@@ -282,11 +282,12 @@ the BIST handshake run from register to register.
 
 Inside ``pce_bank`` the figures are the worst slack of sign-off's endpoints
 whose path starts or ends at the ports, setup at SS in ``func`` and ``bist``
-and hold at FF in every mode (run ``pce_bank_eco_4``). The flat figures are
-those of the last flat timing, of the top of ``pimento_pce_route_2`` with four
-copies of the partition of ``pce_bank_route_2``, on RTL without the request
-copies beside each bank. Flat timing reports these two paths by name and no
-other port of the partition, and it has not been run on ``pce_bank_eco_4``.
+and hold at FF in every mode (run ``pce_bank_route_7``). A port that starts
+the worst path of no endpoint has no figure. The flat figures are those of
+the last flat timing, of the top of ``pimento_pce_route_2`` with four copies
+of the partition of ``pce_bank_route_2``, on RTL without the request copies
+beside each bank. Flat timing reports these two paths by name and no other
+port of the partition, and it has not been run on ``pce_bank_route_7``.
 
 .. list-table::
    :header-rows: 1
@@ -299,39 +300,38 @@ other port of the partition, and it has not been run on ``pce_bank_eco_4``.
      - Flat (ps)
    * - ``req_valid``, ``req_key``, ``req_index``, ``req_slot``
      - 350 input delay
-     - -1.8
-     - +22.0
+     - +7.4
+     - +20.0
      - DR-1, setup -907.0 at SS in ``func`` and hold +33.3 at FF
    * - ``rst_n``
      - 350 input delay
-     - +53.4
-     - +26.5
+     - +78.3
+     - +18.4
      - not reported
    * - ``ret_*``
      - 350 output delay
-     - -16.8
-     - +76.8
+     - +17.7
+     - +72.8
      - DR-2, setup +10.8 at SS and hold -111.2 at SS and -68.8 at FF
    * - ``req_credit``
      - 500 output delay, register to register
-     - +210.0
-     - +119.0
+     - +264.9
+     - +77.5
      - not reported
    * - ``test_bist_start``
      - 500 input delay, register to register
-     - +105.8
-     - +23.6
+     - +83.6
+     - none
      - not reported
    * - ``test_bist_done``, ``test_bist_fail``
      - 500 output delay, register to register
-     - +194.1
-     - +74.8
+     - +244.8
+     - +71.3
      - not reported
 
-In ``pce_bank_eco_4`` setup misses on 2 endpoints of the request path, the
-worst from ``req_valid[1]`` into ``g_way[2].u_way/word[13]``, and on 12 of
-the 340 output endpoints, from ``g_way[0].u_way/select[0]`` to ``ret_rule``. In
-flat timing, DR-1 missed setup by 907.0 ps from the lanes' request registers
+In ``pce_bank_route_7`` the request path's worst setup runs from
+``req_valid[0]`` into ``g_way[2].u_way/word[9]``, and the outputs' from
+``g_way[0].u_way/select[0]`` to ``ret_rule[201]``. In flat timing, DR-1 missed setup by 907.0 ps from the lanes' request registers
 into ``u_bank0``'s grant registers, which the top's tree clocked 101 to
 169 ps ahead of the lanes, and DR-2 missed hold by the same skew. Those flat
 figures rest on a layout with 103,251 routing violations.

@@ -20,58 +20,42 @@ rule cache sits. This is still the last routed top; its RTL and floorplan
 have since changed (see Status). The placed top on the current RTL, with the
 cache in strips, is in `runs/pimento_pce_place.png` (run
 `pimento_pce_floorplan_trial_13`, placement density), and the routed
-partition in `runs/pce_bank_route.png` (run `pce_bank_route_3`, cells
+partition in `runs/pce_bank_route.png` (run `pce_bank_route_7`, cells
 coloured by way).*
 
 ## Status
 
-Neither level is signed off. Every miss is listed in `signoff/pending`, and
-the figures below name the run that made them (rows of `runs/runs.csv`; bench,
-coverage and mutant figures are CI's). The figures in this section come from
-the runs named, made with the flow of the commits they name; the README was
-last brought up to date at the commit that records `pce_bank_route_6`. CI
-passed on commit 0fa4cac in a fresh clone in 29.0 min, with two flow runs
-beside it on the same machine (25.9 min alone on 7cfad04); the commits after
-it change run records, pending rows and this file only.
+`pce_bank` is signed off: `signoff run signoff/pce_bank.toml` ends with
+SIGNOFF PASS on the partition built from an empty build folder with the
+flow of commit 4142af5 (run `pce_bank_route_7`). `pimento_pce` is not
+signed off, and every miss of the top is listed in `signoff/pending`. The
+figures below name the run that made them (rows of `runs/runs.csv`; bench,
+coverage and mutant figures are CI's). The README was last brought up to
+date at the commit that records `pce_bank_route_7` and the partition's M6
+bands. CI passed on commit cc4c3c6 in a fresh clone in 27.0 min,
+with a partition run of eight threads beside it on the same machine, against
+an aim of 20 min; the commits after it change run records, pending rows,
+documents and this file only.
 
-- `pce_bank` from an empty build folder (run `pce_bank_route_6`, commit
-  efcd204): the partition's half of `make signoff` stops in the ECO stage,
-  whose detailed route ends with one M2 end-of-line fault between a held net
-  and a new one. Sign-off of the router's database passes 25 checks. The
-  port registers are within 47.8 ps of their mean and setup into the
-  registers is met, so only two misses remain, the return outputs by
-  16.1 ps on 1 of 340 endpoints and the clock slew of one lockup latch
-  (61.3 ps against 60), both of which the ECO stage repaired in the run
-  before. Hold is +13.6 ps at FF and the drop 0.21% and 0.29%.
-- `pce_bank` (run `pce_bank_eco_4`, flow of commit 7cfad04): the ECO stage
-  on the routed database of `pce_bank_route_5`, now a stage of
-  `make signoff`. Its whole `signoff run` passes 25 checks, among them hold
-  (+7.7 ps at FF), clock slew (40.4 ps at TT against 60), data slew, static
-  drop (0.28%), drc, lvs, routing and equivalence, and its figures are in
-  `runs/signoff.csv`. It misses setup by 1.8 ps on 2 request paths and the
-  return outputs' budget by 16.8 ps (12 of 340), and the port registers
-  spread 81.9 ps from their mean against 50. Both come from the tree: the
-  west band's leaves hang from an H-tree node behind the macro row, 140 ps
-  from node to leaf, and way 0's select registers launch 79 ps past the mean.
-  Bringing the west band to the mean by splitting its clock nets (run
-  `pce_bank_eco_3`) cost the request paths 85 ps of setup, because they
-  rely on that late capture, so it was taken out.
-- `pimento_pce` has not been routed since `pimento_pce_route_2` (RTL 9eaa374,
-  16 checks passing). On the current RTL the floorplan script derives a die
-  of 328.37 x 502.47 um (1.53:1, 164,998 um2) with a 64.53 um spine. The
-  rule cache's compare and insert select, and the configuration unit's
-  answer select, are now built as slices of 16 key bits kept through
-  synthesis (proven equal to the unsliced units by `make cache-equiv` and
-  `make config-equiv`), and the floorplan stacks them with their registers
-  as eight strips across the cache's band. The placed top's trial global
-  route at the platform's reserve fell from 42,743 overflow (run
-  `pimento_pce_floorplan_trial_11`) to 13,742 and then 5,063 (runs
-  `pimento_pce_floorplan_trial_12` and `_13`). What is left is mostly
-  horizontal over the inner banks' pin edges. Setup before repair is
-  -406.9 ps, in a reorder buffer's reservation, and -2.8 ps after the
-  flow's placement repair; the builder's tree on it leaves 239.6 ps of
-  register skew (run `pimento_pce_cts_5`). The nine reset registers
-  are kept apart in synthesis, which had merged them into one.
+- `pce_bank` (run `pce_bank_route_7`): SIGNOFF PASS, 29 checks passing.
+  Setup is met by 7.4 ps into the registers (`req_valid[0]` into a way's
+  word register) and by 17.7 ps at the return outputs, hold by 13.7 ps at
+  FF, the port registers lie within 47.7 ps of their mean, clock slew is
+  33.9 ps at TT, and the drop is 0.21% on VDD and 0.29% on VSS. The ECO
+  stage now releases the wiring beside every cell of a rerouted net, which
+  cleared the M2 fault that had stopped it in `pce_bank_route_6`.
+- The partition then changed (commit 33aec0c): it keeps its signals out of
+  21 bands of M6 in its west 13.0 um, so that the top's nets on M7 over a
+  bank can step down to the spine there. Its global route on that commit
+  ends with no overflow, and it has not yet been signed off.
+- `pimento_pce`: the trial global route stopped at GRT-0228 because the
+  untreed clock net of 3,590 pins wrapped an edge's usage; it now leaves
+  nets over 1,000 pins out. With the partition's routed views it overflows
+  2,270 times, 1,428 of them on edges over the banks with no track, where
+  nets on M7 turn west (run `pimento_pce_place_8`). With M6 open over the
+  banks' west strip it overflows 530 times (run `pimento_pce_place_9`).
+  Setup before repair is -379.9 ps. The top has not been routed since
+  `pimento_pce_route_2` (RTL 9eaa374, 16 checks passing).
 - `make views` builds the hand-off views of both levels and checks them
   (Integration notes, Views). It was run on `pce_bank_route_5` and
   `pimento_pce_route_2`, not on a signed-off design.
@@ -82,63 +66,49 @@ it change run records, pending rows and this file only.
 | protocol models | all runs pass and the ten broken variants fail as expected, on the pipeline with the bank selected as a key loads into L1 (run `protocol_models_1`) |
 | RTL | complete at `WAYS` = 4; changed after the freeze at the top only (see RTL freeze) |
 | bench | 12 runs pass in Verilator; coverage and mutants pass at both levels in CI; the top's three surviving mutants are the listed ones of `bench_mutants_1` |
-| `pce_bank` | from an empty build: routed clean, 25 checks pass, outputs -16.1 ps on one endpoint and one clock pin at 61.3 ps fail, because the ECO stage stopped on one M2 fault (run `pce_bank_route_6`); before, with the ECO: port skew 81.9 ps and slack -16.8 ps (run `pce_bank_eco_4`) |
-| `pimento_pce` | placed with the cache in strips, trial global route 5,063 overflow (run `pimento_pce_floorplan_trial_13`); last routed database `pimento_pce_route_2` on the old RTL and floorplan |
+| `pce_bank` | SIGNOFF PASS from an empty build folder, 29 checks (run `pce_bank_route_7`, flow of 4142af5); the M6 bands of 33aec0c not yet signed off |
+| `pimento_pce` | placed with the cache in strips; trial global route 2,270 overflow with the partition's routed views, 530 with M6 open over the banks' west strip (runs `pimento_pce_place_8`, `_9`); last routed database `pimento_pce_route_2` on the old RTL and floorplan |
 | netlist checks | scan shift, four-state reset, BIST of all 52 macros with a planted fault, and macro paths passed on both routed netlists of `pimento_pce_route_2` (run `netlist_checks_3`); not run since |
 | flat timing | last run on `pimento_pce_route_2`; fails (DR-1 setup -907.0 ps, DR-2 hold -111.2 ps) |
 
 Open, with their figures and causes:
 
-- The top's floorplan is bound by the die-area goal. With the cache in
-  strips, 2,285 placed nets cross the spine at the middle channel, and the
-  trial global route overflows 5,063 times, 2,712 of it on M6, over the
-  west edge of `u_bank1` and `u_bank2`, where each bank has 922 pins on M4
-  and the return nets of all four banks turn west into the cache's strips
-  (run `pimento_pce_floorplan_trial_13`).
+- The top does not yet route. What is left of its trial global route with
+  M6 open over the banks' west strip (530, run `pimento_pce_place_9`) is
+  mostly horizontal in the cache's band and on edges over the banks 15 to
+  25 um east of their west edge, beyond the strip. The floorplan script
+  itself warns that the worst cut needs a 98.94 um spine where the die goal
+  leaves 64.53 um.
 - The top's tree, its routing, its drop, flat timing and the netlist checks
   are as in `pimento_pce_route_2`; the rows of `signoff/pending` give their
   figures. The top's grid and bumps are redesigned from the measured power
   (run `pimento_pce_grid_1`), and the flow's own drop analysis gives 0.93%
   on VDD and 1.10% on VSS on a placed top against 1.5%, not yet confirmed by
   sign-off.
-- The partition's port-register skew and return outputs come from its tree
-  (see above). The request paths into the west band carry about 430 ps of
-  hold cells, added for the same inputs' hold against registers clocked
-  later than the mean, so the band cannot come to the mean without a faster
-  request path.
-- The ECO stage reads its parasitics with 188 nets of cloned clock gates
-  unannotated, and saw setup 24 ps worse than sign-off in
-  `pce_bank_eco_4` (`runs/pce_bank_eco_3.rst`).
-- `make signoff` from an empty build folder stops in the partition's ECO
-  stage on one M2 end-of-line fault against wiring the stage holds fixed
-  (run `pce_bank_route_6`). A retry that gave the held nets near the fault
-  their guides back was refused by the router (DRT-0218) and is not in the
-  flow. No release is declared.
-- The top rebuilt on an empty build folder with the partition's placed views
-  gives the same synthesis and floorplan as trial 13, and its trial global
-  route stops at GRT-0228, an edge usage of 65,535 (run
-  `pimento_pce_place_7`).
+- The partition with the M6 bands (commit 33aec0c) has no sign-off run yet.
+- `make signoff` has not run from a clean checkout to its end, because the
+  top does not route; no release is declared.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` setup -1.8 ps into registers and -16.8 ps at outputs at SS (func, bist); `pimento_pce` -917.4 ps (func), flat -917.4 ps; the current top placed before repair -406.9 ps | `pce_bank_eco_4`, `pimento_pce_route_2`, `pimento_pce_floorplan_trial_13` |
-| hold at FF | met with 10 ps uncertainty | `pce_bank` +7.7 ps; `pimento_pce` -104.7 ps; flat -133.1 ps at FF, -163.9 ps at SS | `pce_bank_eco_4`, `pimento_pce_route_2` |
-| partition budgets | `req_*` arrive at 350 ps, `ret_*` leave with 350 ps | inside the bank missed: -1.8 ps from `req_valid`, outputs -16.8 ps (met in `pce_bank_route_3`: +25.6 and +16.5 ps); placed top before repair: request paths 184.4 ps inside their 350 ps, return paths 80.6 ps with the bank pins at 650 ps; flat: DR-1 setup -907.0 ps, DR-2 setup +10.8 ps, hold -111.2 ps before the request copies | `pce_bank_eco_4`, `pimento_pce_floorplan_trial_13`, `pimento_pce_route_2` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` setup +7.4 ps into registers and +17.7 ps at outputs at SS (func, bist); `pimento_pce` -917.4 ps (func), flat -917.4 ps; the current top placed before repair -379.9 ps | `pce_bank_route_7`, `pimento_pce_route_2`, `pimento_pce_place_8` |
+| hold at FF | met with 10 ps uncertainty | `pce_bank` +13.7 ps; `pimento_pce` -104.7 ps; flat -133.1 ps at FF, -163.9 ps at SS | `pce_bank_route_7`, `pimento_pce_route_2` |
+| partition budgets | `req_*` arrive at 350 ps, `ret_*` leave with 350 ps | inside the bank met: +7.4 ps from `req_valid`, outputs +17.7 ps; placed top before repair: request paths 179.4 ps inside their 350 ps, return paths 101.0 ps with the bank pins at 650 ps; flat: DR-1 setup -907.0 ps, DR-2 setup +10.8 ps, hold -111.2 ps before the request copies | `pce_bank_route_7`, `pimento_pce_place_8`, `pimento_pce_route_2` |
 | lookups, four lanes, no locality | at least 2,400 per 1,000 cycles | 3,356 | bench, workload |
 | lookups, every key hits | at least 4,000 per 1,000 cycles | 4,000 | bench, peak |
 | one bank under conflict | at least 1,000 per 1,000 cycles | 1,000 (one, two, three and four lanes) | bench, bank |
 | memory BIST | all 52 macros, under 6,000 cycles, pass or fail per macro | 2,567 cycles; a fault planted in one macro flags exactly its own bit | bench, `netlist_checks_3` |
 | macro paths | at most one cell at a macro input, none on read data | met by all 52 macros on both routed netlists | `netlist_checks_3` |
-| `pce_bank` size | 12,500 planned, at most 40,000; 12 macros | 12,622 cells at synthesis; 12 macros | `pce_bank_eco_4` |
+| `pce_bank` size | 12,500 planned, at most 40,000; 12 macros | 12,622 cells at synthesis, 21,477 placed; 12 macros | `pce_bank_route_7` |
 | `pimento_pce` size | 55,000 planned, at most 110,000; 4 macros | 57,003 cells at synthesis (sign-off's size check passed at 72,160 before the output and index changes); 4 macros | `pimento_pce_floorplan_trial_13` |
-| partition utilization | 52% at the start | 52% in the floorplan; die 249.97 x 120.15 um (30,033 um2, goal 31,000) | `pce_bank_eco_4` |
-| outline | near 1.6:1 (1.52 to 1.68), die at most 165,000 um2, channels at most 12 um | placed 328.37 x 502.47 um, 1.53, 164,998 um2, channels 2.97 and 11.61 um, trial global route 5,063 overflow; last routed top 354.73 x 500.31 um (1.41) | `pimento_pce_floorplan_trial_13`, `pimento_pce_route_2` |
-| layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7 | `pce_bank_route_3`, `pimento_pce_route_2` |
-| SLVT | at most 28% of cells | `pce_bank` 10.3% (2,281 of 22,140); `pimento_pce` 0% | `pce_bank_route_3`, `pimento_pce_route_2` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.27% VDD, 0.28% VSS; `pimento_pce` 6.85% VDD, 7.22% VSS (over, old grid) | `pce_bank_eco_4`, `pimento_pce_route_2` |
+| partition utilization | 52% at the start | 52% in the floorplan; die 249.97 x 120.15 um (30,033 um2, goal 31,000) | `pce_bank_route_7` |
+| outline | near 1.6:1 (1.52 to 1.68), die at most 165,000 um2, channels at most 12 um | placed 328.37 x 502.47 um, 1.53, 164,998 um2, channels 2.97 and 11.61 um, trial global route 2,270 overflow (530 with M6 open over the banks' west strip); last routed top 354.73 x 500.31 um (1.41) | `pimento_pce_place_8`, `pimento_pce_place_9`, `pimento_pce_route_2` |
+| layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7 | `pce_bank_route_7`, `pimento_pce_route_2` |
+| SLVT | at most 28% of cells | `pce_bank` 10.7% (2,289 of 21,477); `pimento_pce` 0% | `pce_bank_route_7`, `pimento_pce_route_2` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.21% VDD, 0.29% VSS; `pimento_pce` 6.85% VDD, 7.22% VSS (over, old grid) | `pce_bank_route_7`, `pimento_pce_route_2` |
 | scan | four chains per level, lengths within 10% | `pce_bank` 1,217 and 1,218 flops with 28 lockup latches; top 8,731 to 8,736 flops a chain through chain k of each bank on the current placed netlists (`doc/scan_map.rst`, commit 0126801); 8,245 and 8,249 on the routed netlists of `netlist_checks_3` | `netlist_checks_3` |
 | four-state reset | no control output unknown after reset | passes on both routed netlists | `netlist_checks_3` |
-| clock tree | port registers within 50 ps of their mean, clock slew within 60 ps at TT, bank registers level with the top's | `pce_bank`: port registers 81.9 ps, clock slew 40.4 ps (81.2 ps on a lockup latch before the ECO gave it a buffer), register insertion 388.0 ps mean with 128.7 ps skew in `pce_bank_route_5` (SS, the flow's extraction); top: 776.5 ps mean, 242.9 ps skew, bank registers 101.2 to 168.7 ps ahead of the top's mean; on a placed trial, the new partition pin feed put the banks' registers -4.2 to +37.4 ps off the top's mean (`pimento_pce_cts_4`) | `pce_bank_eco_4`, `pimento_pce_route_2` |
+| clock tree | port registers within 50 ps of their mean, clock slew within 60 ps at TT, bank registers level with the top's | `pce_bank`: port registers 47.7 ps, clock slew 33.9 ps, register insertion 383.8 ps mean with 86.6 ps skew (SS, the flow's extraction); top: 776.5 ps mean, 242.9 ps skew, bank registers 101.2 to 168.7 ps ahead of the top's mean; on a placed trial, the partition pin feed put the banks' registers -4.2 to +37.4 ps off the top's mean (`pimento_pce_cts_4`) | `pce_bank_route_7`, `pimento_pce_route_2` |
 
 ## RTL freeze
 
@@ -214,7 +184,8 @@ sign-off is the installed `signoff` command, which the project configures in
 | `make signoff` | both levels from a clean build to GDS, sign-off of each with `--record`, and the project's own checks |
 
 `build/` holds every result and is not committed. `make signoff` has not yet
-run from a clean checkout; the runs above were made stage by stage with the
-same targets. `make top-route` runs `flow/common/global_route_congested.tcl`
+run from a clean checkout to its end; the runs above were made stage by
+stage with the same targets, and the partition's half of it, from an empty
+build folder, is run `pce_bank_route_7`. `make top-route` runs `flow/common/global_route_congested.tcl`
 (`make top-grt`), so that global routing keeps any overflow, and then the
 flow's detailed routing, bounded to two passes (`make top-drt`).
