@@ -53,7 +53,8 @@ documents and this file only.
   nets over 1,000 pins out. With the partition's routed views it overflows
   2,270 times, 1,428 of them on edges over the banks with no track, where
   nets on M7 turn west (run `pimento_pce_place_8`). With M6 open over the
-  banks' west strip it overflows 530 times (run `pimento_pce_place_9`).
+  banks' west strip it overflows 530 times (run `pimento_pce_place_9`), and
+  1,073 times with the partition's own 21 M6 bands (run `pimento_pce_place_10`).
   Setup before repair is -379.9 ps. The top has not been routed since
   `pimento_pce_route_2` (RTL 9eaa374, 16 checks passing).
 - `make views` builds the hand-off views of both levels and checks them
@@ -73,8 +74,10 @@ documents and this file only.
 
 Open, with their figures and causes:
 
-- The top does not yet route. What is left of its trial global route with
-  M6 open over the banks' west strip (530, run `pimento_pce_place_9`) is
+- The top does not yet route. With the partition's M6 bands its trial
+  global route overflows 1,073 times, 218 of it on rows of the strip between
+  the bands (run `pimento_pce_place_10`). What is left with M6 open over the
+  whole strip (530, run `pimento_pce_place_9`) is
   mostly horizontal in the cache's band and on edges over the banks 15 to
   25 um east of their west edge, beyond the strip. The floorplan script
   itself warns that the worst cut needs a 98.94 um spine where the die goal
@@ -102,7 +105,7 @@ Open, with their figures and causes:
 | `pce_bank` size | 12,500 planned, at most 40,000; 12 macros | 12,622 cells at synthesis, 21,477 placed; 12 macros | `pce_bank_route_7` |
 | `pimento_pce` size | 55,000 planned, at most 110,000; 4 macros | 57,003 cells at synthesis (sign-off's size check passed at 72,160 before the output and index changes); 4 macros | `pimento_pce_floorplan_trial_13` |
 | partition utilization | 52% at the start | 52% in the floorplan; die 249.97 x 120.15 um (30,033 um2, goal 31,000) | `pce_bank_route_7` |
-| outline | near 1.6:1 (1.52 to 1.68), die at most 165,000 um2, channels at most 12 um | placed 328.37 x 502.47 um, 1.53, 164,998 um2, channels 2.97 and 11.61 um, trial global route 2,270 overflow (530 with M6 open over the banks' west strip); last routed top 354.73 x 500.31 um (1.41) | `pimento_pce_place_8`, `pimento_pce_place_9`, `pimento_pce_route_2` |
+| outline | near 1.6:1 (1.52 to 1.68), die at most 165,000 um2, channels at most 12 um | placed 328.37 x 502.47 um, 1.53, 164,998 um2, channels 2.97 and 11.61 um, trial global route 2,270 overflow (1,073 with the partition's M6 bands, 530 with M6 open over the banks' west strip); last routed top 354.73 x 500.31 um (1.41) | `pimento_pce_place_8`, `pimento_pce_place_9`, `pimento_pce_route_2` |
 | layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top routed on M2 to M7 | `pce_bank_route_7`, `pimento_pce_route_2` |
 | SLVT | at most 28% of cells | `pce_bank` 10.7% (2,289 of 21,477); `pimento_pce` 0% | `pce_bank_route_7`, `pimento_pce_route_2` |
 | static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.21% VDD, 0.29% VSS; `pimento_pce` 6.85% VDD, 7.22% VSS (over, old grid) | `pce_bank_route_7`, `pimento_pce_route_2` |
