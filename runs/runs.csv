@@ -89,3 +89,4 @@ pce_bank_route_7,pce_bank,signoff,7.4,0,13.7,,0,3697.7,21477,4142af5
 pimento_pce_place_8,pimento_pce,place,-379.9,-337580.6,-18.8,2270,,11571.7,64697,aec2ecd
 pimento_pce_place_9,pimento_pce,place,-459.4,-375978.4,-18.7,530,,11571.0,64695,aec2ecd
 pimento_pce_place_10,pimento_pce,place,-372.7,-336946.5,-18.8,1073,,11571.7,64697,33aec0c
+pce_bank_route_8,pce_bank,signoff,18.8,0,11.6,0,0,3729.8,21651,33aec0c

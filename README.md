@@ -27,7 +27,9 @@ coloured by way).*
 
 `pce_bank` is signed off: `signoff run signoff/pce_bank.toml` ends with
 SIGNOFF PASS on the partition built from an empty build folder with the
-flow of commit 4142af5 (run `pce_bank_route_7`). `pimento_pce` is not
+flow of commit 33aec0c, which holds the current partition (run
+`pce_bank_route_8`), as it did before with that of 4142af5 (run
+`pce_bank_route_7`). `pimento_pce` is not
 signed off, and every miss of the top is listed in `signoff/pending`. The
 figures below name the run that made them (rows of `runs/runs.csv`; bench,
 coverage and mutant figures are CI's). The README was last brought up to
@@ -46,8 +48,11 @@ documents and this file only.
   cleared the M2 fault that had stopped it in `pce_bank_route_6`.
 - The partition then changed (commit 33aec0c): it keeps its signals out of
   21 bands of M6 in its west 13.0 um, so that the top's nets on M7 over a
-  bank can step down to the spine there. Its global route on that commit
-  ends with no overflow, and it has not yet been signed off.
+  bank can step down to the spine there. On that commit it passes sign-off
+  again (run `pce_bank_route_8`, 28 checks with `--record`): setup +18.8 ps,
+  outputs +29.4 ps, hold +11.6 ps at FF, port registers within 43.6 ps,
+  clock slew 34.3 ps, drop 0.21% and 0.29%. Its figures are the ones in
+  `runs/signoff.csv`.
 - `pimento_pce`: the trial global route stopped at GRT-0228 because the
   untreed clock net of 3,590 pins wrapped an edge's usage; it now leaves
   nets over 1,000 pins out. With the partition's routed views it overflows
@@ -67,7 +72,7 @@ documents and this file only.
 | protocol models | all runs pass and the ten broken variants fail as expected, on the pipeline with the bank selected as a key loads into L1 (run `protocol_models_1`) |
 | RTL | complete at `WAYS` = 4; changed after the freeze at the top only (see RTL freeze) |
 | bench | 12 runs pass in Verilator; coverage and mutants pass at both levels in CI; the top's three surviving mutants are the listed ones of `bench_mutants_1` |
-| `pce_bank` | SIGNOFF PASS from an empty build folder, 29 checks (run `pce_bank_route_7`, flow of 4142af5); the M6 bands of 33aec0c not yet signed off |
+| `pce_bank` | SIGNOFF PASS from an empty build folder with its M6 bands (run `pce_bank_route_8`, flow of 33aec0c), and before them (run `pce_bank_route_7`, 4142af5) |
 | `pimento_pce` | placed with the cache in strips; trial global route 2,270 overflow with the partition's routed views, 530 with M6 open over the banks' west strip (runs `pimento_pce_place_8`, `_9`); last routed database `pimento_pce_route_2` on the old RTL and floorplan |
 | netlist checks | scan shift, four-state reset, BIST of all 52 macros with a planted fault, and macro paths passed on both routed netlists of `pimento_pce_route_2` (run `netlist_checks_3`); not run since |
 | flat timing | last run on `pimento_pce_route_2`; fails (DR-1 setup -907.0 ps, DR-2 hold -111.2 ps) |
@@ -88,7 +93,6 @@ Open, with their figures and causes:
   (run `pimento_pce_grid_1`), and the flow's own drop analysis gives 0.93%
   on VDD and 1.10% on VSS on a placed top against 1.5%, not yet confirmed by
   sign-off.
-- The partition with the M6 bands (commit 33aec0c) has no sign-off run yet.
 - `make signoff` has not run from a clean checkout to its end, because the
   top does not route; no release is declared.
 
