@@ -11,6 +11,42 @@ if {[info exists ::env(PCE_GRT_REPORT_TCL)]} {
   source $::env(PCE_GRT_REPORT_TCL)
 }
 
+# Repair with the global route's parasitics, each step followed by an incremental route that keeps
+# its overflow. Without it the routed top had wires that detoured through the spine with no buffer:
+# the return registers' valid bits reached the rule cache through 500 ps of wire at sign-off
+# (pimento_pce_route_4). Hold repair stays with the tree stage, where its budget was spent.
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  set ::clock_tree_built 1
+  source $::env(PCE_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(PCE_COMMON)/held_nets.tcl
+  set held {}
+  if {[info exists ::env(PCE_KEEP_MACRO_READ_DATA)]} {
+    set held [pce_hold_read_data $::env(PCE_KEEP_MACRO_READ_DATA)]
+    utl::info FLW 873 "global route: [llength $held] macro read-data nets held from repair"
+  }
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  set setup_args [expr {[info exists ::env(PCE_GRT_SETUP_ARGS)] ? $::env(PCE_GRT_SETUP_ARGS) : ""}]
+  repair_timing_helper -setup {*}$setup_args
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  pce_release $held
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance
+}
+
 # Detailed routing takes its layer range from the block, which the range of fastroute.tcl left
 # at M8, and it wired 365 um on M8 (pimento_pce_route_3). The range goes back to the flow's.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -284,22 +284,10 @@ estimate_parasitics -placement
 # kit's delay cells, barred with the other weak cells, hold more delay for their area.
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
-# Read data must reach its first flop with no cell between, and hold repair put delay cells on
-# five read-data bits of a register file (pimento_pce_route_3), so those nets are held from it.
 set held {}
 if {[info exists ::env(PCE_KEEP_MACRO_READ_DATA)]} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match $::env(PCE_KEEP_MACRO_READ_DATA) [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net != "NULL" && ![$net isDoNotTouch]} {
-        $net setDoNotTouch 1
-        lappend held $net
-      }
-    }
-  }
+  source $::env(PCE_COMMON)/held_nets.tcl
+  set held [pce_hold_read_data $::env(PCE_KEEP_MACRO_READ_DATA)]
   utl::info FLW 872 "clock tree: [llength $held] macro read-data nets held from hold repair"
 }
 

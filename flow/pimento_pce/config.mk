@@ -109,10 +109,11 @@ export PCE_FLOW_SDC = $(SDC_FILE)
 export FASTROUTE_TCL = $(PCE_TOP)/fastroute.tcl
 export PCE_TRACK_RESERVE = 0.25
 export PCE_GRT_REPORT_TCL = $(PCE_TOP)/route_cuts.tcl
-# No repair at global routing, for the same reason as after the tree. Global routing keeps its
-# overflow (the flow's own step stops at its second, incremental route), and detailed routing is
-# bounded, so that a congested spine ends with its violations listed.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing keeps its overflow (the flow's own step stops at its second, incremental route),
+# and detailed routing is bounded, so that a congested spine ends with its violations listed.
+# Slew, capacitance and setup are repaired on the global route's parasitics
+# (flow/common/global_route_congested.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
 export PCE_GRT_ITERATIONS = 10
 # Detailed routing's passes take 24 min each here at twelve threads. The second left 29,176
 # violations, and a third pass removed only 254 more (pimento_pce_route_3), so they stop after
