@@ -21,7 +21,9 @@ set_multicycle_path 7 -hold -from [get_ports {test_mode test_scan_enable test_bi
 # the same edge, so that the repairs of the flow do not spend their work on shift paths timed at
 # 1 GHz: the setup repair after the tree of pimento_pce_route_4 ended on a lockup latch into a
 # partition's test_scan_in. Sign-off times these paths in its shift mode at 100 MHz. The pins
-# exist once the chains are stitched after global placement.
+# exist once the chains are stitched after global placement. The netlist checks' chain trace
+# (scripts/scan_chains.py) fails unless every scan flop's SE is test_scan_enable through buffers,
+# and an SDFH flop takes SI only with SE high, so no path to these pins loads a flop in func or bist.
 set scan_pins [get_pins -quiet -hierarchical */SI]
 set scan_pins [concat $scan_pins [get_pins -quiet scan_lockup_*/D]]
 set scan_pins [concat $scan_pins [get_pins -quiet {u_bank*/test_scan_in[*]}]]
