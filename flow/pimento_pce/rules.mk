@@ -23,7 +23,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_RUN = $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow
 
 .PHONY: top-synth top-floorplan top-place top-place-check top-place-repair top-cts top-route top-grt top-drt top-final
-.PHONY: top-abstract top-check top-stats top-early top-image top-route-image top-route-estimate top-cuts top-clocks top-clean
+.PHONY: top-cts-trial top-abstract top-check top-stats top-early top-image top-route-image top-route-estimate top-cuts top-clocks top-clean
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -117,3 +117,9 @@ top-early:
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# trial of the register tree on the placed top (flow/pimento_pce/cts_trial.tcl): TRIAL names the
+# run, TRIAL_BANDS splits the sinks into bands first, TRIAL_ARGS adds tree builder options
+top-cts-trial:
+	$(TOP_RUN)/pimento_pce/cts_trial.tcl RUN_LOG_NAME_STEM=4_trial_$(TRIAL) PCE_CTS_TRIAL=$(TRIAL) \
+		$(if $(TRIAL_BANDS),PCE_CTS_TRIAL_BANDS=$(TRIAL_BANDS)) $(if $(TRIAL_ARGS),PCE_CTS_TRIAL_ARGS='$(TRIAL_ARGS)')
