@@ -43,6 +43,8 @@ stock, buffers every 30 um                 636.9    717.6    883.8    203.8    6
 eight bands and the east column, fed       814.1    941.5    1048.0   87.0     764.3
 sixteen bands and the east column, fed,    879.0    997.4    1099.4   170.1    825.3
 buffers every 30 um
+eight bands and the east column, fed from  787.9    913.5    1326.6   504.3    749.7
+a trunk of buffers that halves the bands
 =========================================  =======  =======  =======  =======  ========
 
 (ps, 15,455 registers; p1-p99 is the spread of the middle 98%.)

@@ -105,3 +105,7 @@ pimento_pce_route_4,pimento_pce,detail_route_pass_0,,,,,70845,,,76f09d6
 pimento_pce_route_4,pimento_pce,detail_route_pass_1,,,,,32691,,,76f09d6
 pimento_pce_route_4,pimento_pce,signoff,-697.8,-1490000.0,-296.1,4931,3926,13416.7,74803,76f09d6
 netlist_checks_5,both,netlist_checks,,,,,,,,76f09d6
+pimento_pce_cts_6,pimento_pce,cts_trial_stock,,,,,,,,064033b
+pimento_pce_cts_6,pimento_pce,cts_trial_buffers_30um,,,,,,,,064033b
+pimento_pce_cts_6,pimento_pce,cts_trial_bands_8,,,,,,,,064033b
+pimento_pce_cts_6,pimento_pce,cts_trial_bands_16_buffers_30um,,,,,,,,064033b

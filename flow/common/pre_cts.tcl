@@ -48,3 +48,8 @@ if {[info exists ::env(PCE_CTS_GATE)]} {
 if {[info exists ::env(PCE_CTS_GATE_SPLIT)]} {
   source $::env(PCE_COMMON)/gate_split.tcl
 }
+
+# a level's own step on the clock net's sinks before the tree, such as the top's bands
+if {[info exists ::env(PCE_CTS_SINKS_TCL)] && [info exists ::env(PCE_CTS_BANDS)]} {
+  source $::env(PCE_CTS_SINKS_TCL)
+}

@@ -82,6 +82,8 @@ export PCE_SCAN_BANKS = u_bank0 u_bank1 u_bank2 u_bank3
 # partition's clock pin is fed where the top's mean less the partition's own insertion falls
 # (PCE_BANK_INSERTION, from its clock report, set by the top-cts target).
 export PRE_CTS_TCL = $(PCE_COMMON)/pre_cts.tcl
+# with PCE_CTS_BANDS set, the clock net's sinks are split into bands before the tree
+export PCE_CTS_SINKS_TCL = $(PCE_TOP)/clock_bands.tcl
 export PCE_CTS_DETACH = fakeregfile* pce_bank
 export PCE_CTS_MACRO_LEAD = 30
 export PCE_CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L

@@ -1,52 +1,76 @@
 # Trial of the register tree on the placed top, with no repair and the macros left detached: the
 # stock builder, optionally with the clock net's sinks split first into bands of the spine and the
-# east column, each fed by a buffer at its sinks' centre (PCE_CTS_TRIAL_BANDS). It reports the
+# east column, each fed by a buffer at its sinks' centre (PCE_CTS_BANDS, clock_bands.tcl), and
+# optionally a trunk of buffers to the bands (PCE_CTS_TRIAL_TRUNK). It reports the
 # registers' clock arrival at SS on placement estimates, overall and by 50 um of height.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(PCE_COMMON)/pre_cts.tcl
 source $::env(PCE_TOP)/geometry.tcl
+if {![info exists ::band_buffers]} {
+  set ::band_buffers {}
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set variant $::env(PCE_CTS_TRIAL)
 set clk [[$block findBTerm clk] getNet]
 
-proc regional_split {block clk bands} {
+# A trunk of buffers, halving the spine's bands at each level at the middle of their centres, so
+# that every band's buffer lies the same number of buffers and about the same wire from the root
+# beside the clock pin; the east column's buffer is fed from the root through a buffer every 50 um.
+proc trunk_node {block parent members x level} {
   set dbu [$block getDbUnitsPerMicron]
-  dict with ::floorplan {}
-  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-  set groups [dict create]
-  foreach iterm [$clk getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    set x [expr {$x / double($dbu)}]; set y [expr {$y / double($dbu)}]
-    if {$x >= $east_left} {
-      set key east
-    } else {
-      set key [expr {min($bands - 1, int(($y - $core_bottom) / (($core_top - $core_bottom) / $bands)))}]
-    }
-    dict lappend groups $key [list $iterm $x $y]
+  if {[llength $members] == 1} {
+    [[lindex $members 0 1] findITerm A] disconnect
+    [[lindex $members 0 1] findITerm A] connect $parent
+    return
   }
-  dict for {key members} $groups {
-    set sx 0.0; set sy 0.0
-    foreach m $members { set sx [expr {$sx + [lindex $m 1]}]; set sy [expr {$sy + [lindex $m 2]}] }
-    set cx [expr {$sx / [llength $members]}]; set cy [expr {$sy / [llength $members]}]
-    set buffer [odb::dbInst_create $block $master "clkbuf_region_$key"]
-    set net [odb::dbNet_create $block "clknet_region_$key"]
+  set half [expr {[llength $members] / 2}]
+  foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
+    set ys [lmap m $part {lindex $m 3}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] "clkbuf_trunk_${level}_[incr ::trunk_count]"]
+    set net [odb::dbNet_create $block "clknet_trunk_${level}_$::trunk_count"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $clk
+    [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    foreach m $members { set it [lindex $m 0]; $it disconnect; $it connect $net }
-    utl::info FLW 890 [format "region %s: %d sinks, buffer at (%.1f, %.1f)" $key [llength $members] $cx $cy]
+    trunk_node $block $net $part $x [expr {$level + 1}]
   }
 }
 
-if {[info exists ::env(PCE_CTS_TRIAL_BANDS)]} {
-  regional_split $block $clk $::env(PCE_CTS_TRIAL_BANDS)
+set ::trunk_count 0
+if {[info exists ::env(PCE_CTS_TRIAL_TRUNK)]} {
+  dict with ::floorplan {}
+  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set x [expr {($core_left + $bank_x) / 2}]
+  set root [odb::dbInst_create $block $master clkbuf_trunk_root]
+  set root_net [odb::dbNet_create $block clknet_trunk_root]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $clk
+  [$root findITerm Y] connect $root_net
+  $root setLocation [expr {round($x * $dbu)}] [expr {round($middle * $dbu)}]
+  $root setPlacementStatus PLACED
+  set spine [lsort -real -index 3 [lsearch -all -inline -not -index 0 $::band_buffers east]]
+  trunk_node $block $root_net $spine $x 1
+  foreach east [lsearch -all -inline -index 0 $::band_buffers east] {
+    set feed $root_net
+    set ex [lindex $east 2]
+    for {set step 1} {$x + 50 * $step < $ex} {incr step} {
+      set buffer [odb::dbInst_create $block $master "clkbuf_trunk_east_$step"]
+      set net [odb::dbNet_create $block "clknet_trunk_east_$step"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {round(($x + 50 * $step) * $dbu)}] [expr {round($middle * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set feed $net
+    }
+    [[lindex $east 1] findITerm A] disconnect
+    [[lindex $east 1] findITerm A] connect $feed
+  }
+  utl::info FLW 891 "trunk: $::trunk_count buffers over [llength $spine] bands of the spine"
 }
 set_dont_use $::env(DONT_USE_CELLS)
 set args $::env(CTS_ARGS)

@@ -122,4 +122,4 @@ top-clean:
 # run, TRIAL_BANDS splits the sinks into bands first, TRIAL_ARGS adds tree builder options
 top-cts-trial:
 	$(TOP_RUN)/pimento_pce/cts_trial.tcl RUN_LOG_NAME_STEM=4_trial_$(TRIAL) PCE_CTS_TRIAL=$(TRIAL) \
-		$(if $(TRIAL_BANDS),PCE_CTS_TRIAL_BANDS=$(TRIAL_BANDS)) $(if $(TRIAL_ARGS),PCE_CTS_TRIAL_ARGS='$(TRIAL_ARGS)')
+		$(if $(TRIAL_BANDS),PCE_CTS_BANDS=$(TRIAL_BANDS)) $(if $(TRIAL_ARGS),PCE_CTS_TRIAL_ARGS='$(TRIAL_ARGS)')
