@@ -50,6 +50,6 @@ if {[info exists ::env(PCE_CTS_GATE_SPLIT)]} {
 }
 
 # a level's own step on the clock net's sinks before the tree, such as the top's bands
-if {[info exists ::env(PCE_CTS_SINKS_TCL)] && [info exists ::env(PCE_CTS_BANDS)]} {
+if {[info exists ::env(PCE_CTS_SINKS_TCL)]} {
   source $::env(PCE_CTS_SINKS_TCL)
 }

@@ -8,7 +8,7 @@ load_design 3_place.odb 3_place.sdc
 source $::env(PCE_COMMON)/pre_cts.tcl
 source $::env(PCE_TOP)/geometry.tcl
 if {![info exists ::band_buffers]} {
-  set ::band_buffers {}
+  source $::env(PCE_TOP)/clock_bands.tcl
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,13 +29,7 @@ proc trunk_node {block parent members x level} {
   foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] {
     set ys [lmap m $part {lindex $m 3}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] "clkbuf_trunk_${level}_[incr ::trunk_count]"]
-    set net [odb::dbNet_create $block "clknet_trunk_${level}_$::trunk_count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
+    lassign [clock_buffer trunk_${level}_[incr ::trunk_count] $parent $x $y] buffer net
     trunk_node $block $net $part $x [expr {$level + 1}]
   }
 }
@@ -43,29 +37,15 @@ proc trunk_node {block parent members x level} {
 set ::trunk_count 0
 if {[info exists ::env(PCE_CTS_TRIAL_TRUNK)]} {
   dict with ::floorplan {}
-  set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
   set x [expr {($core_left + $bank_x) / 2}]
-  set root [odb::dbInst_create $block $master clkbuf_trunk_root]
-  set root_net [odb::dbNet_create $block clknet_trunk_root]
-  $root_net setSigType CLOCK
-  [$root findITerm A] connect $clk
-  [$root findITerm Y] connect $root_net
-  $root setLocation [expr {round($x * $dbu)}] [expr {round($middle * $dbu)}]
-  $root setPlacementStatus PLACED
+  lassign [clock_buffer trunk_root $clk $x $middle] root root_net
   set spine [lsort -real -index 3 [lsearch -all -inline -not -index 0 $::band_buffers east]]
   trunk_node $block $root_net $spine $x 1
   foreach east [lsearch -all -inline -index 0 $::band_buffers east] {
     set feed $root_net
     set ex [lindex $east 2]
     for {set step 1} {$x + 50 * $step < $ex} {incr step} {
-      set buffer [odb::dbInst_create $block $master "clkbuf_trunk_east_$step"]
-      set net [odb::dbNet_create $block "clknet_trunk_east_$step"]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $feed
-      [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr {round(($x + 50 * $step) * $dbu)}] [expr {round($middle * $dbu)}]
-      $buffer setPlacementStatus PLACED
-      set feed $net
+      lassign [clock_buffer trunk_east_$step $feed [expr {$x + 50 * $step}] $middle] buffer feed
     }
     [[lindex $east 1] findITerm A] disconnect
     [[lindex $east 1] findITerm A] connect $feed
