@@ -11,10 +11,10 @@ if {[info exists ::env(PCE_GRT_REPORT_TCL)]} {
   source $::env(PCE_GRT_REPORT_TCL)
 }
 
-# Repair with the global route's parasitics, each step followed by an incremental route that keeps
-# its overflow. Without it the routed top had wires that detoured through the spine with no buffer:
-# the return registers' valid bits reached the rule cache through 500 ps of wire at sign-off
-# (pimento_pce_route_4). Hold repair stays with the tree stage, where its budget was spent.
+# Repair with the global route's parasitics (slew and capacitance, and setup where asked), each
+# step followed by an incremental route that keeps its overflow. Without it the routed top had
+# wires that detoured through the spine with no buffer: the return registers' valid bits reached
+# the rule cache through 500 ps of wire at sign-off (pimento_pce_route_4). Hold repair stays with the tree stage, where its budget was spent.
 if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   set ::clock_tree_built 1
   source $::env(PCE_FLOW_SDC)
@@ -33,13 +33,17 @@ if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  set setup_args [expr {[info exists ::env(PCE_GRT_SETUP_ARGS)] ? $::env(PCE_GRT_SETUP_ARGS) : ""}]
-  repair_timing_helper -setup {*}$setup_args
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  # Setup repair runs only when given its arguments. On pimento_pce_route_4's tree it took the
+  # worst slack from -611.6 to -549.0 ps in its first 50 iterations and then held it there for
+  # 1,150 more (54 min), on a reorder buffer's clock gate enable.
+  if {[info exists ::env(PCE_GRT_SETUP_ARGS)] && $::env(PCE_GRT_SETUP_ARGS) ne ""} {
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    repair_timing_helper -setup {*}$::env(PCE_GRT_SETUP_ARGS)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+  }
   pce_release $held
   estimate_parasitics -global_routing
   report_worst_slack -max

@@ -113,8 +113,9 @@ export PCE_TRACK_RESERVE = 0.25
 export PCE_GRT_REPORT_TCL = $(PCE_TOP)/route_cuts.tcl
 # Global routing keeps its overflow (the flow's own step stops at its second, incremental route),
 # and detailed routing is bounded, so that a congested spine ends with its violations listed.
-# Slew, capacitance and setup are repaired on the global route's parasitics
-# (flow/common/global_route_congested.tcl).
+# Slew and capacitance are repaired on the global route's parasitics
+# (flow/common/global_route_congested.tcl); its setup repair stalled on the clock gates' enables
+# (pimento_pce_route_5), so PCE_GRT_SETUP_ARGS is left unset.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PCE_GRT_ITERATIONS = 10
 # Detailed routing's passes take 24 min each here at twelve threads. The second left 29,176
