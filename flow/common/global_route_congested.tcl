@@ -14,7 +14,8 @@ if {[info exists ::env(PCE_GRT_REPORT_TCL)]} {
 # Repair with the global route's parasitics (slew and capacitance, and setup where asked), each
 # step followed by an incremental route that keeps its overflow. Without it the routed top had
 # wires that detoured through the spine with no buffer: the return registers' valid bits reached
-# the rule cache through 500 ps of wire at sign-off (pimento_pce_route_4). Hold repair stays with the tree stage, where its budget was spent.
+# the rule cache through 500 ps of wire at sign-off (pimento_pce_route_4). Hold repair stays with the tree stage,
+# where its budget was spent.
 if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   set ::clock_tree_built 1
   source $::env(PCE_FLOW_SDC)
