@@ -92,6 +92,17 @@ Survivors
        mutation planted every run passes. Only a bench of the partition
        alone could show it.
 
+Later runs
+----------
+
+Sign-off numbers each draw afresh, so the same mutations carry other numbers
+in later runs. In CI on commit cbdc592 the top's survivors are 27 (mutant 23
+above, ``is_config`` of bank 2 without ``ret_valid``), 91 (92 above,
+``u_bank1``'s march) and 95 (96 above, ``older`` through reset), and the
+partition's are 14, 24 and 92, the same mutations as above. The partition's
+mutant 10 was proved equivalent in that run and in its sign-off run of
+``pce_bank_route_8`` from the project's root, so it no longer survives there.
+
 Reset runs
 ----------
 

@@ -53,6 +53,37 @@ The bands halve the spread of the registers' clock on estimates, because each
 band's tree covers a box about 66 x 62 um, but the builder roots the trunk to
 the nine band buffers at the clock pin and adds 255 ps of insertion. Buffers
 every 30 um change nothing: the long nets are the last level's, which the
-option does not reach. None of these is taken into the flow. The next tree
-is a script of its own: a trunk along the spine, balanced by length, to a
-buffer in each band, and each band's tree built by the builder under it.
+option does not reach. A trunk of the project's own buffers to the bands, one
+level for each halving, is worse: the builder then balances each band's tree
+by itself, and the bands' minima stay at 788 to 826 ps while their maxima
+spread to 1,326.6 ps. The eight bands became an option of the tree stage
+(``PCE_CTS_BANDS``, ``flow/pimento_pce/clock_bands.tcl``), off by default.
+
+The tree stage in full
+----------------------
+
+The flow's tree stage (``do-cts`` at two threads, the constraints' scan
+multicycles of 5bb2403 in both) ran on the same placement with eight bands
+and without them:
+
+==========================================  ================  ================
+Figure (SS, the flow's estimates)           stock tree        eight bands
+==========================================  ================  ================
+registers' mean insertion                   688.9 ps          942.2 ps
+bank clock pins (target)                    295.6 to 304.5    550.4 to 561.6
+                                            (302.9 ps)        (556.2 ps)
+setup before its repair                     -518.6 ps         -534.5 ps
+                                            (2,423 endpoints) (2,525)
+setup after its repair                      -254.8 ps, ended  -418.1 ps at
+                                            by itself         iteration 391,
+                                                              stopped
+==========================================  ================  ================
+
+With the bands the clock gates lead their registers by 177 ps on average
+(764.3 against 941.5 ps in the trial) instead of 100 ps, and the setup repair
+stalls on the same reorder buffer enables, so the bands stay off until the
+enables are fixed. Without the bands the run is ``route_4``'s tree stage with
+the scan multicycles only, and its setup repair now ends on a functional path
+(-254.8 ps; ``route_4``'s ended at -283.7 ps on ``u_bank3/test_scan_in[1]``)::
+
+    final |      38 |    1015 |      138 |      0 |    40 |    +0.0% | -254.757 |  -169520.2 |  -120489.9 |   1938 | clone_1_g_lane\[0\].u_rob/g_queue\[7\].u_word_gate/u_icg/ENA

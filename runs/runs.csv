@@ -109,3 +109,5 @@ pimento_pce_cts_6,pimento_pce,cts_trial_stock,,,,,,,,064033b
 pimento_pce_cts_6,pimento_pce,cts_trial_buffers_30um,,,,,,,,064033b
 pimento_pce_cts_6,pimento_pce,cts_trial_bands_8,,,,,,,,064033b
 pimento_pce_cts_6,pimento_pce,cts_trial_bands_16_buffers_30um,,,,,,,,064033b
+pimento_pce_cts_6,pimento_pce,cts_setup_repair_stock,-254.8,-169520.2,,,,,,5f1ba61
+pimento_pce_cts_6,pimento_pce,cts_setup_repair_bands_8_stopped,-418.1,-444664.1,,,,,,5f1ba61
