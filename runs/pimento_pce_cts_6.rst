@@ -87,3 +87,6 @@ the scan multicycles only, and its setup repair now ends on a functional path
 (-254.8 ps; ``route_4``'s ended at -283.7 ps on ``u_bank3/test_scan_in[1]``)::
 
     final |      38 |    1015 |      138 |      0 |    40 |    +0.0% | -254.757 |  -169520.2 |  -120489.9 |   1938 | clone_1_g_lane\[0\].u_rob/g_queue\[7\].u_word_gate/u_icg/ENA
+
+Its hold repair then added 466 buffers (227 in ``route_4``) and stopped at
+-116.4 ps on ``g_lane[3].u_lane/key_in[50]``, as ``route_4``'s did.

@@ -111,3 +111,8 @@ pimento_pce_cts_6,pimento_pce,cts_trial_bands_8,,,,,,,,064033b
 pimento_pce_cts_6,pimento_pce,cts_trial_bands_16_buffers_30um,,,,,,,,064033b
 pimento_pce_cts_6,pimento_pce,cts_setup_repair_stock,-254.8,-169520.2,,,,,,5f1ba61
 pimento_pce_cts_6,pimento_pce,cts_setup_repair_bands_8_stopped,-418.1,-444664.1,,,,,,5f1ba61
+pce_bank_route_8,pce_bank,signoff_from_root,18.8,,11.6,,,3729.8,,bcad5aa
+pimento_pce_route_5,pimento_pce,global_route_repair_design,-611.6,,-308.4,4931,,,,18b998d
+pimento_pce_route_5,pimento_pce,detail_route_pass_0,,,,,72017,,,18b998d
+pimento_pce_route_5,pimento_pce,detail_route_pass_1,,,,,32996,,,18b998d
+pimento_pce_route_5,pimento_pce,global_route_setup_repair_stopped,-549.0,-267649.6,,4931,,,,5bb2403

@@ -28,13 +28,17 @@ flow of commit 33aec0c (run `pce_bank_route_8`). `pimento_pce` is routed
 but not signed off, and every miss of the top is listed in
 `signoff/pending`. The figures below name the run that made them (rows of
 `runs/runs.csv`; bench, coverage and mutant figures are CI's). CI passed on
-commit 8b3177e in a fresh clone in 18.7 min (1,120 s), with `make
-views-top` running beside it, against an aim of 20 min (16.2 min on the
-scripts of 420122c beside the top's tree stage); the commits after it
-change documents and this file only.
+commit cbdc592 in a fresh clone in 21.5 min (1,290 s), with the top's tree
+stage and global route running beside it, against an aim of 20 min (16.2 min
+on the scripts of 420122c beside the top's tree stage alone); the commits
+after it change the top's global route script, its configuration's comments
+and documents, none of which CI runs.
 
 - `pce_bank` (run `pce_bank_route_8`): SIGNOFF PASS, 28 checks passing with
-  `--record`. Setup is met by 18.8 ps into the registers and by 29.4 ps at
+  `--record`, and 29 when it was run again from the project's root on the
+  same databases (`pimento_pce_route_5`): the first run, made in another
+  folder, had recorded no GDS among its inputs, so the top's levels check
+  could not find it and the top's power and drop gave the banks no current. Setup is met by 18.8 ps into the registers and by 29.4 ps at
   the return outputs, hold by 11.6 ps at FF, the port registers lie within
   43.6 ps of their mean, clock slew is 34.3 ps at TT, and the drop is 0.21%
   on VDD and 0.29% on VSS. The partition keeps its signals out of 21 bands
