@@ -9,7 +9,7 @@ at the ports are specified in Interface.
 
 The partition is signed off (runs ``pce_bank_route_7`` and, with its M6
 bands, ``pce_bank_route_8``). The top is not. It is routed on the current
-RTL in run ``pimento_pce_route_4`` with violations left, and some sections
+RTL in run ``pimento_pce_route_5`` with violations left, and some sections
 below still give figures of the earlier top of ``pimento_pce_route_2``.
 Every figure names the run that made it.
 
@@ -284,7 +284,7 @@ Inside ``pce_bank`` the figures are the worst slack of sign-off's endpoints
 whose path starts or ends at the ports, setup at SS in ``func`` and ``bist``
 and hold at FF in every mode (run ``pce_bank_route_7``). A port that starts
 the worst path of no endpoint has no figure. The flat figures come from
-``make flat-timing`` on the top of ``pimento_pce_route_4`` with four copies
+``make flat-timing`` on the top of ``pimento_pce_route_5`` with four copies
 of the partition of ``pce_bank_route_8``. Flat timing reports these two paths
 by name and no other port of the partition.
 
@@ -301,7 +301,7 @@ by name and no other port of the partition.
      - 350 input delay
      - +7.4
      - +20.0
-     - DR-1, setup -118.2 at SS in ``func`` and ``bist``, hold -38.9 at FF
+     - DR-1, setup -90.4 at SS in ``func`` and ``bist``, hold -34.7 at FF
    * - ``rst_n``
      - 350 input delay
      - +78.3
@@ -311,7 +311,7 @@ by name and no other port of the partition.
      - 350 output delay
      - +17.7
      - +72.8
-     - DR-2, setup -181.2 at SS, hold -211.6 at SS and -197.5 at FF
+     - DR-2, setup -64.9 at SS, hold -213.1 at SS and -199.0 at FF
    * - ``req_credit``
      - 500 output delay, register to register
      - +264.9

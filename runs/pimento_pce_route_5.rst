@@ -104,3 +104,40 @@ the partition's run, and so fails on ``route_4``'s sign-off::
     ir_levels: the top's levels check says fail for pce_bank (no run of its own has judged this GDS; see 'signoff help levels'), so the top's drop leaves out its power
     ir_levels: VDD u_bank0: 0.00 mV at its node + 1.45 mV inside = 0.207% of 0.7 V, limit 2.0%: PASS
     ir_levels: FAIL
+
+Clock tree, extracted (``make top-clocks``)
+-------------------------------------------
+
+The tree is ``route_4``'s, with the repair's buffers on its data nets:
+
+========================================  ====================  ====================
+Figure                                    ``route_4``           this run
+========================================  ====================  ====================
+registers at SS: mean, skew               723.4, 459.9 ps       728.1, 437.7 ps
+registers at FF: mean, skew               477.9, 416.1 ps       482.4, 400.4 ps
+banks' registers against the top's mean   -42.1 to +46.3 ps     -41.1 to +44.0 ps
+(SS)
+========================================  ====================  ====================
+
+Flat timing (``make flat-timing``, 627 s at three sessions)
+-----------------------------------------------------------
+
+On this run's sign-off netlist and SPEF with four copies of the partition of
+``pce_bank_route_8`` (ps)::
+
+    mode  corner | setup WNS       TNS  fail | hold WNS       TNS  fail | DR-1 setup  hold | DR-2 setup  hold |   s   | verdict
+    func  slow |  -663.0 -1325070.6  4921 |  -257.1  -50649.4   873 |   -90.4    44.2 |   -64.9  -213.1 |   321 | FAIL
+    func  fast |  -281.0   -5199.5   192 |  -295.4 -137305.3  2590 |   251.8   -34.7 |   162.1  -199.0 |   331 | FAIL
+
+========================  ===================  ===================
+Path                      ``route_4``          this run
+========================  ===================  ===================
+DR-1 setup at SS          -118.2               -90.4
+DR-1 hold at FF           -38.9                -34.7
+DR-2 setup at SS          -181.2               -64.9
+DR-2 hold at SS, FF       -211.6, -197.5       -213.1, -199.0
+========================  ===================  ===================
+
+The return path's setup gains most (116.3 ps); which of the repair's
+buffers gave it was not looked into. Its hold miss is the tree's offset
+between the banks and the return registers, unchanged.

@@ -12,7 +12,7 @@ BIST and scan.
 
 ![pimento_pce routed](runs/pimento_pce_route.png)
 
-*`pimento_pce` after its bounded detailed route (run `pimento_pce_route_4`):
+*`pimento_pce` after its bounded detailed route (run `pimento_pce_route_5`):
 the top's logic in the west spine, coloured by reorder buffer, with the four copies
 of `pce_bank` east of it and the output stage on the east edge. Red marks
 detailed routing's violations, in the middle of the spine east of the
