@@ -141,3 +141,43 @@ DR-2 hold at SS, FF       -211.6, -197.5       -213.1, -199.0
 The return path's setup gains most (116.3 ps); which of the repair's
 buffers gave it was not looked into. Its hold miss is the tree's offset
 between the banks and the return registers, unchanged.
+
+Sign-off
+--------
+
+``signoff run signoff/pimento_pce.toml -j 12 --record`` on the final database
+took 1 h 32 min::
+
+    SIGNOFF FAIL pimento_pce (not signed off): 19 passed; failed: gatesim, size, equiv, electrical; open: rtl, routing, drc, lvs, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+gatesim, size and equiv did not run: the run's build folder held the
+databases of ``route_4`` but not its synthesized netlist, ``1_2_yosys.v``,
+which they read (``there is no file build/flow/pimento_pce/results/asap7/pimento_pce/base/1_2_yosys.v``).
+It is a fault of how this run's folder was made; the three passed on
+``route_4``, whose netlist is the same, and were not run again. The
+electrical check also fails on the capacitance row, which no longer matches a
+miss and is removed.
+
+=======================================  ==================  ==================
+Figure                                   ``route_4``         this run
+=======================================  ==================  ==================
+setup at SS (func)                       -697.8 ps, 4,502    -663.0 ps, 4,417
+                                         endpoints           endpoints
+setup at TT, FF                          -428.7, -284.7      -339.3, -239.6
+output budget at SS (key_credit)         -250.5 ps           -239.3 ps
+hold at FF (key inputs)                  -296.1 ps           -285.9 ps
+pins over slew at SS                     2,098               684
+pins over capacitance                    2                   0
+power (the workload, TT)                 62.8 mW, banks      391.9 mW, each
+                                         at 0.0 W            bank 82.23 mW
+static drop                              1.37% VDD           1.38%
+drop across both levels                  not measured        1.51% (VSS,
+                                                             u_bank3)
+levels                                   fail                pass
+=======================================  ==================  ==================
+
+At TT and FF the worst setup is ``scan_lockup_93/Q`` into
+``u_bank2/test_scan_in[1]``: sign-off's ``func`` mode times it through the
+partition's Liberty, whose scan-in arc does not see the scan enable held low.
+The worst slew is now the register tree's leaf inputs (0.90 ns), on the long
+net of ``pimento_pce_cts_6``.

@@ -116,3 +116,4 @@ pimento_pce_route_5,pimento_pce,global_route_repair_design,-611.6,,-308.4,4931,,
 pimento_pce_route_5,pimento_pce,detail_route_pass_0,,,,,72017,,,18b998d
 pimento_pce_route_5,pimento_pce,detail_route_pass_1,,,,,32996,,,18b998d
 pimento_pce_route_5,pimento_pce,global_route_setup_repair_stopped,-549.0,-267649.6,,4931,,,,5bb2403
+pimento_pce_route_5,pimento_pce,signoff,-663.0,,-285.9,4931,,13584,,18b998d

@@ -19,16 +19,15 @@ pimento_pce,bench_bank_lookups_per_kcycle,1000
 pimento_pce,bench_bist_cycles,2567
 pimento_pce,bench_lookups_per_kcycle,3356
 pimento_pce,bench_peak_lookups_per_kcycle,4000
-pimento_pce,cell_area_um2,13416.7
+pimento_pce,cell_area_um2,13583.9
 pimento_pce,core_area_um2,161428
 pimento_pce,die_area_um2,164998
 pimento_pce,excepted_endpoints,6
 pimento_pce,exceptions,10
-pimento_pce,hold_slack_ns,-0.29606
+pimento_pce,hold_slack_ns,-0.285879
 pimento_pce,max_delays_ns,1
 pimento_pce,period_ns,1
-pimento_pce,power_mw,62.8094
-pimento_pce,setup_slack_ns,-0.697848
-pimento_pce,synth_cells,57003
+pimento_pce,power_mw,391.898
+pimento_pce,setup_slack_ns,-0.663044
 pimento_pce,timed_endpoints,78842
-pimento_pce,wire_length_um,1.38195e+06
+pimento_pce,wire_length_um,1.38279e+06

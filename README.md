@@ -44,19 +44,23 @@ and documents, none of which CI runs.
   on VDD and 0.29% on VSS. The partition keeps its signals out of 21 bands
   of M6 in its west 13.0 um, so that the top's nets on M7 over a bank can
   step down to the spine there.
-- `pimento_pce` (run `pimento_pce_route_4`, scripts of 76f09d6): routed
-  on the current RTL and floorplan, its tree built on the repaired placement
-  with slew, capacitance and setup repair after it. Its global route
-  overflows 4,931 times after the tree, so the overflow target stays missed
-  after three different attempts (`pimento_pce_floorplan_trial_13`,
+- `pimento_pce` (run `pimento_pce_route_5`, scripts of 18b998d from
+  global routing on, on `pimento_pce_route_4`'s tree): global routing now
+  repairs slew and capacitance on its own parasitics (637 buffers), and the
+  flow's constraints give scan-shift endpoints the shift period. Its global
+  route overflows 4,931 times, so the overflow target stays missed after
+  three different attempts (`pimento_pce_floorplan_trial_13`,
   `pimento_pce_place_8`, `pimento_pce_place_9` and `_10`). Detailed
-  routing, bounded to two passes, went from 70,845 to 32,691 violations.
-  Sign-off passes 20 checks, among them the function checks (bench,
-  coverage, mutants, gatesim, crossings, macros), size, placement, grid,
-  power and the static drop (1.37% on VDD and 1.27% on VSS against 1.5%).
-  Setup misses by 697.8 ps at SS (-1,700.2 ps in `pimento_pce_route_3`)
-  into a cache clock gate's enable, which the tree clocks early; hold
-  misses by 296.1 ps at FF from `key_data` into the key input registers.
+  routing, bounded to two passes, ends with 32,996 violations. Sign-off
+  (SIGNOFF FAIL, 19 passed) now counts each bank with its own run's
+  82.23 mW: 391.9 mW in all, and the drop is 1.38% against 1.5% (route_4's
+  1.37% left the banks out). Setup misses by 663.0 ps at SS (-697.8 in
+  `route_4`) into clock gate enables that the tree clocks early; hold misses
+  by 285.9 ps at FF at the key input registers; 684 pins are over the slew
+  limit (2,098), none over capacitance (2). gatesim, size and equiv did not
+  run: this run's build folder lacked the synthesized netlist
+  (`1_2_yosys.v`), a setup error of the run, not of the design; they passed
+  on `route_4`.
 - `make views` builds the hand-off views of both levels and checks them
   (Integration notes, Views). `make views-bank` was run on
   `pce_bank_route_8` and `make views-top` on `pimento_pce_route_4` (610 s,
@@ -70,9 +74,9 @@ and documents, none of which CI runs.
 | RTL | complete at `WAYS` = 4; changed after the freeze at the top only (see RTL freeze) |
 | bench | 12 runs pass in Verilator; coverage and mutants pass at both levels in CI; the top's three surviving mutants are the listed ones of `bench_mutants_1` |
 | `pce_bank` | SIGNOFF PASS from an empty build folder with its M6 bands (run `pce_bank_route_8`, flow of 33aec0c), and before them (run `pce_bank_route_7`, 4142af5) |
-| `pimento_pce` | routed with its global route's overflow (4,931) and detailed routing bounded to two passes (32,691 violations); sign-off fails in slack, routing, drc, lvs, clocks, electrical and the RTL comparison (run `pimento_pce_route_4`) |
-| netlist checks | on the routed netlists of `pce_bank_route_8` and `pimento_pce_route_4`: scan shift through every chain, four-state reset, BIST, the sweep of a planted fault in each of the 52 macros and the macro paths pass (run `netlist_checks_5`) |
-| flat timing | fails in every mode on `pimento_pce_route_4`: DR-1 setup -118.2 ps, DR-2 setup -181.2 ps and hold -211.6 ps at SS |
+| `pimento_pce` | routed with its global route's overflow (4,931) and detailed routing bounded to two passes (32,996 violations); sign-off fails in slack, routing, drc, lvs, clocks, electrical and the RTL comparison, and gatesim, size and equiv did not run for a missing netlist in the run's folder (run `pimento_pce_route_5`) |
+| netlist checks | not run on `pimento_pce_route_5`; on the routed netlists of `pce_bank_route_8` and `pimento_pce_route_4`: scan shift through every chain, four-state reset, BIST, the sweep of a planted fault in each of the 52 macros and the macro paths pass (run `netlist_checks_5`) |
+| flat timing | fails in every mode on `pimento_pce_route_5`: DR-1 setup -90.4 ps, DR-2 setup -64.9 ps and hold -213.1 ps at SS |
 
 Open, with their figures and causes:
 
@@ -81,28 +85,30 @@ Open, with their figures and causes:
   the banks with no track (runs `pimento_pce_route_3` and `_4`). The
   floorplan script itself warns that the worst cut needs a 98.94 um spine
   where the die goal leaves 64.53 um. Detailed routing is bounded to two
-  passes and leaves 32,691 violations; nothing is wired above M7 since the
-  global route script resets the layer range (`pimento_pce_route_4`).
-- The top's timing rests on that routing and on its tree: setup -697.8 ps
-  at SS into a cache clock gate's enable, which the tree clocks at the root
-  of its gated branch, hold -296.1 ps at FF at the key input registers,
-  2,098 pins over the slew limit, 459.9 ps of register skew at SS and
-  318.7 ps among the port registers. The flow times the scan shift paths at
-  1 GHz, so its setup repair after the tree ended on a scan path.
-  `pimento_pce_route_3`'s tree had been built on the placement before its
-  repair; that is fixed (`top-place-repair`).
-- The drop across both levels is not measured: the top's drop results give
-  each bank one node at its centre, none on its M6 pins, and
-  `make ir-levels` fails on that. The top alone is within its 1.5%.
+  passes and leaves 32,996 violations; nothing is wired above M7 since the
+  global route script resets the layer range (`pimento_pce_route_5`).
+- The top's timing rests on that routing and on its tree (run
+  `pimento_pce_cts_6`): the builder roots the register tree over the banks
+  and its last level drives leaves over up to 150 um, so the registers spread
+  over 437.7 ps at SS; clock gates are clocked at the root of their gated
+  branch, so their enables lose 100 to 300 ps, and setup repair stalls on
+  them (-549.0 ps at global routing). Bands of the spine fed before the tree
+  halve the spread on estimates but add 255 ps of insertion and stall repair
+  worse (-418.1 ps); they are an option, off. The key inputs' hold
+  (-285.9 ps at FF) is the same tree's late leaf. Sign-off's `func` mode
+  times the lockup latches into the banks' `test_scan_in` at 1 GHz through
+  the partition's Liberty (-339.3 ps at TT).
+- The drop across both levels is measured (`make ir-levels` on
+  `pimento_pce_route_5`): at most 1.51% at `u_bank3` on VSS against 2%.
 - `make signoff` has not run from a clean checkout to its end, and no
   release is declared. The top's overflow target has been missed by three
   different attempts, so hand-off can go on from the best routed top
-  (`pimento_pce_route_4`), whose views `make views-top` builds.
+  (`pimento_pce_route_5`); `make views-top` was last run on `route_4`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` setup +18.8 ps into registers and +29.4 ps at outputs at SS (func, bist); `pimento_pce` -697.8 ps (func, bist), -1,700.2 ps in `pimento_pce_route_3`, whose tree was built on the placement before repair | `pce_bank_route_8`, `pimento_pce_route_4` |
-| hold at FF | met with 10 ps uncertainty | `pce_bank` +11.6 ps; `pimento_pce` -296.1 ps (-250.0 ps at SS) | `pce_bank_route_8`, `pimento_pce_route_4` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` setup +18.8 ps into registers and +29.4 ps at outputs at SS (func, bist); `pimento_pce` -663.0 ps (func, bist), -697.8 ps in `pimento_pce_route_4` | `pce_bank_route_8`, `pimento_pce_route_5` |
+| hold at FF | met with 10 ps uncertainty | `pce_bank` +11.6 ps; `pimento_pce` -285.9 ps (-236.8 ps at SS) | `pce_bank_route_8`, `pimento_pce_route_5` |
 | partition budgets | `req_*` arrive at 350 ps, `ret_*` leave with 350 ps | inside the bank met: +18.8 ps into registers, outputs +29.4 ps; placed top after repair: request paths +198.3 ps inside their 350 ps, return paths +77.5 ps with the bank pins at 650 ps; flat on the routed top: DR-1 setup -118.2 ps, DR-2 setup -181.2 ps, DR-2 hold -211.6 ps | `pce_bank_route_8`, `pimento_pce_route_3` (placed), `pimento_pce_route_4` (flat) |
 | lookups, four lanes, no locality | at least 2,400 per 1,000 cycles | 3,356 | bench, workload |
 | lookups, every key hits | at least 4,000 per 1,000 cycles | 4,000 | bench, peak |
@@ -115,7 +121,7 @@ Open, with their figures and causes:
 | outline | near 1.6:1 (1.52 to 1.68), die at most 165,000 um2, channels at most 12 um | routed 328.37 x 502.47 um, 1.53, 164,998 um2, channels 2.97 and 11.61 um; global route overflow 4,931 after the tree | `pimento_pce_route_4` |
 | layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top on M2 to M7, none above | `pce_bank_route_8`, `pimento_pce_route_4` |
 | SLVT | at most 28% of cells | `pce_bank` 10.7% (2,320 of 21,651 in the final netlist); `pimento_pce` 0% (none of 74,803) | `pce_bank_route_8`, `pimento_pce_route_4` |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.21% VDD, 0.29% VSS; `pimento_pce` 1.37% VDD, 1.27% VSS; across both levels not measured | `pce_bank_route_8`, `pimento_pce_route_4` |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.21% VDD, 0.29% VSS; `pimento_pce` 1.38% with the banks' 82.23 mW each (391.9 mW in all); across both levels at most 1.51% (VSS at `u_bank3`) | `pce_bank_route_8`, `pimento_pce_route_5` (`make ir-levels`) |
 | scan | four chains per level, lengths within 10% | `pce_bank` 1,217 and 1,218 flops with 28 lockup latches; top 8,731 to 8,736 flops a chain through chain k of each bank, on the routed netlists | `netlist_checks_5` |
 | four-state reset | no control output unknown after reset | passes on both routed netlists | `netlist_checks_5` |
 | clock tree | port registers within 50 ps of their mean, clock slew within 60 ps at TT, bank registers level with the top's | `pce_bank`: port registers 43.6 ps, clock slew 34.3 ps, register insertion 386.0 ps mean with 83.9 ps skew (SS, the flow's extraction); top: port registers 318.7 ps, clock slew 404.3 ps on 5 pins, register insertion 723.4 ps mean with 459.9 ps skew (SS, extracted), bank registers 42.1 ps ahead to 46.3 ps behind the top's mean | `pce_bank_route_8`, `pimento_pce_route_4` |
