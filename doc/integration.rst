@@ -182,11 +182,11 @@ SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV, 30 ps of setup
 uncertainty and 10 ps of hold uncertainty in every mode (see Specification,
 Clocking).
 
-The block balances its own tree, the banks included, and its timing views
-carry its insertion delay. The port budgets count from the block's registers,
-so the chip's tree must reach the block's ``clk`` pin early by that delay. In
-the sign-off run of ``pimento_pce_route_2`` the registers' mean clock arrival
-was 728.8 ps after the pin at SS.
+The block balances its own tree, the banks included, and its timing views carry
+its insertion delay. The port budgets count from the block's registers, so the
+chip's tree must reach the block's ``clk`` pin early by that delay. In
+``pimento_pce_route_5`` the registers' mean clock arrival is 728.1 ps after the
+pin at SS (``make top-clocks``).
 
 Reset
 -----
@@ -218,9 +218,9 @@ alternate rows, 50 um apart in each column and staggered by 25 um. A second
 pair stands either side of the register files' middle, and the other columns
 stand 24 to 25.4 um apart out to the die's edges, with a bump on every row,
 25 um apart. The floorplan places the columns by the banks and register
-files it finds, so the number of bumps follows the outline. The grid of run
-``pimento_pce_grid_1``, on the outline of ``pimento_pce_route_2``, has 280.
-The derivation is in Specification, Power grid and IR drop. The SRAM budgets add up to 156 mW (see Specification, Memories).
+files it finds, so the number of bumps follows the outline. The derivation is
+in Specification, Power grid and IR drop. The SRAM budgets add up to 156 mW
+(see Specification, Memories).
 
 The static drop limit is 2% of the supply per rail, 14 mV at the typical
 corner's 0.7 V, shared out as 1.5% in the top, from the bumps to the banks'
@@ -236,31 +236,24 @@ these.
      - Value
      - Run
    * - power in the testbench's workload run, TT
-     - 388.7 mW, 555 mA a rail (estimate)
-     - ``pimento_pce_route_2``, sign-off
-   * - top, old grid, sign-off's drop check
-     - 6.85% VDD, 7.22% VSS against 1.5%
-     - ``pimento_pce_route_2``
-   * - top, new grid, the flow's own analysis on the placed database
-     - 0.93% VDD, 1.10% VSS against 1.5%
-     - ``pimento_pce_grid_1``
-   * - both levels at each bank's pins
-     - 5.50 to 6.15% VDD, 8.42 to 9.21% VSS against 2%
-     - ``pimento_pce_route_2`` with ``pce_bank_route_2``
+     - 391.9 mW with each bank at 82.23 mW, 560 mA a rail
+     - ``pimento_pce_route_5``, sign-off
+   * - top, sign-off's drop check
+     - 1.38% at worst against 1.5%
+     - ``pimento_pce_route_5``
+   * - both levels at each bank's pins (``make ir-levels``)
+     - at most 1.51% (VSS at ``u_bank3``) against 2%
+     - ``pimento_pce_route_5`` with ``pce_bank_route_8``
    * - inside the partition, sign-off
      - 0.21% VDD, 0.29% VSS against 0.5%
-     - ``pce_bank_route_7``
-
-The new grid has not been routed, and sign-off's drop check has not run on
-it.
+     - ``pce_bank_route_8``
 
 Floorplan and routing
 ---------------------
 
 The outline and the places of the banks are given in Specification,
-Floorplan. Its die of 328.37 x 502.47 um has been placed (run
-``pimento_pce_floorplan_trial_13``) but not routed, and the last routed top,
-``pimento_pce_route_2``, measures 354.73 x 500.31 um.
+Floorplan. The die measures 328.37 x 502.47 um (run
+``pimento_pce_route_5``).
 
 Keys, ``clk`` and ``rst_n`` are on the west edge on M4, each lane's keys
 beside its FIFO with lane 0 at the north end and ``clk`` and ``rst_n`` at the
@@ -384,8 +377,8 @@ shift clock and has no constrained mode of its own, because its paths are the
 functional ones, timed at 1.0 GHz in ``func``. Each chain *k* runs from
 ``test_scan_in[k]`` through the top's own segment *k* and then chain *k* of
 ``u_bank0`` to ``u_bank3`` to ``test_scan_out[k]``. The routed netlists of
-``pimento_pce_route_2`` hold chains of 8,245 and 8,249 flops (run
-``netlist_checks_3``), and the chain order is given in Scan map.
+``pimento_pce_route_4`` hold chains of 8,731, 8,736, 8,732 and 8,736 flops
+(run ``netlist_checks_5``), and the chain order is given in Scan map.
 
 Memory BIST takes this order:
 
@@ -393,8 +386,7 @@ Memory BIST takes this order:
 #. Release ``rst_n`` and wait at least 16 cycles.
 #. Drive ``test_bist_start`` high for at least one cycle.
 #. Wait for ``test_bist_done``, which rises less than 6,000 cycles after
-   ``test_bist_start`` (2,567 in sign-off's testbench run of
-   ``pimento_pce_route_2`` and in run ``netlist_checks_3``) and stays high
+   ``test_bist_start`` (2,567 in run ``netlist_checks_5``) and stays high
    until reset. ``test_bist_fail`` is valid from then, one bit
    per macro (see Interface, Memory BIST, and BIST map).
 #. Hold ``rst_n`` low, clear ``test_bist_mode``, and keep ``rst_n`` low for at
@@ -413,7 +405,7 @@ on it and are estimates:
 - Every setup and hold figure at SS and FF of a path that starts or ends at
   a macro, in both levels' sign-off and in flat timing. Among them are the
   bank's compare cycle and the hold at the macros' inputs.
-- The power in the testbench's workload run (388.7 mW) and the currents and
+- The power in the testbench's workload run (391.9 mW) and the currents and
   static drops drawn from it.
 
 The derate does not reach the level above through the timing views, which

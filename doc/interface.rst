@@ -119,7 +119,9 @@ lanes return their eight initial credits in eight consecutive cycles. Counting
 the first rising edge of ``clk`` at which ``rst_n`` is high as edge 1, the
 first pulse of ``key_credit`` is driven from edge 8 or from edge 9, depending on
 how the reset synchronizer resolves. A parser that leaves reset up to four
-cycles after ``rst_n`` rises therefore sees every initial credit.
+cycles after ``rst_n`` rises therefore sees every initial credit. A credit
+counts from the edge from which its pulse is driven, so a key sampled at that
+edge or later uses it.
 
 A key that arrives while its lane is owed no credit (the parser has used all
 that the lane returned) is dropped. It gets no result, and the lane's
@@ -138,14 +140,16 @@ reorder buffer.
 Latency
 -------
 
-Counting the rising edge of ``clk`` at which a key is sampled on
-``key_valid`` and ``key_data`` as edge 0, and with its result taken at once,
-``res_valid`` of that key's result rises after edge 5 for a cache hit, after
-edge 5 for an error result from the top, and after edge 11 for a miss that
-meets no other request at its bank. Of a miss's 11 cycles, four run from the
-request registers (edge 4) to the top's return register (edge 8). The
-first ``key_credit`` pulse for a key is driven from edge 2, when the key leaves
-the input FIFO for the lookup stage, when that stage is free.
+Counting the rising edge of ``clk`` at which a key is sampled on ``key_valid``
+and ``key_data`` as edge 0, and with its result taken at once, ``res_valid`` of
+that key's result rises after edge 5 for a cache hit and after edge 11 for a
+miss that meets no other request at its bank. A register read and every refused
+packet are answered by the top, after edge 5 like a hit. A position write is
+answered after edge 6 at the earliest, once its wait has ended. Of a miss's 11
+cycles, four run from the request registers (edge 4) to the top's return
+register (edge 8). The first ``key_credit`` pulse for a key is driven from edge
+2, when the key leaves the input FIFO for the lookup stage, when that stage is
+free.
 
 Performance
 -----------
@@ -208,6 +212,8 @@ Bits        Field
 77:14       payload (64 bits)
 13:0        tag
 ==========  ====================================================
+
+Fields and payload bits that an opcode does not name are ignored.
 
 ======  ================  ==================================================
 Opcode  Name              Action and answer word
@@ -291,15 +297,18 @@ A hit and a returned rule in one cycle        Returns choose their entries
 Two returns of one cached location            The second refreshes the
                                               entry, nothing is replaced.
 Several lanes' requests to one bank in one    One is granted. The others
-cycle                                         wait in their lanes' buffers
-                                              and a lane's waiting head
-                                              request is granted before any
-                                              request that becomes a head
-                                              later, so a head request waits
-                                              for at most three grants to
-                                              other lanes. The order among
-                                              heads that start waiting
-                                              together is free.
+cycle                                         wait in their lanes' buffers.
+                                              A lane's waiting head request
+                                              is granted before any request
+                                              that becomes a head later.
+                                              Heads that start waiting in
+                                              one cycle are ordered
+                                              round-robin from the lane
+                                              after the one just granted,
+                                              so that lane goes last. A head
+                                              request therefore waits for at
+                                              most three grants to other
+                                              lanes.
 Up to four returns and a hit finish for one   All are written into the
 lane in one cycle                             lane's reorder buffer, and its
                                               results still leave in key
@@ -402,12 +411,15 @@ flip-flops and distributed as registered synchronous resets to the lanes and
 to each bank. ``rst_n`` must be low for at least 16 cycles of ``clk``.
 
 From the fourth rising edge of ``clk`` after ``rst_n`` falls until reset ends,
-``key_credit`` and ``res_valid`` are low, and keys are ignored. Reset empties
-every FIFO, pipeline stage, request buffer, reorder buffer and the rule cache,
-restores the default key bit positions, and clears the dropped-key counters.
-After reset, each bank writes the never-matching entry into all ways of its
-256 buckets (256 cycles), and then returns three credits to every lane on
-``req_credit``. Keys accepted before then wait in the lanes.
+``key_credit`` and ``res_valid`` are low, and keys are ignored. Counting edges
+as in Key credit link, keys sampled up to edge 2 after ``rst_n`` rises are
+ignored (up to edge 3 when the first credit pulse is driven from edge 9), and
+from the next edge a key with no credit owed is dropped and counted. Reset
+empties every FIFO, pipeline stage, request buffer, reorder buffer and the rule
+cache, restores the default key bit positions, and clears the dropped-key
+counters. After reset, each bank writes the never-matching entry into all ways
+of its 256 buckets (256 cycles), and then returns three credits to every lane
+on ``req_credit``. Keys accepted before then wait in the lanes.
 
 ``test_mode``, ``test_scan_enable`` and ``test_bist_mode`` change only while
 ``rst_n`` is low. ``rst_n`` must stay low for at least eight cycles after they
@@ -424,12 +436,13 @@ order:
 #. Drive ``test_bist_start`` high for at least one cycle.
 
 Every macro then runs March C- (10 operations a word) in parallel.
-``test_bist_done`` rises less than 6,000 cycles after ``test_bist_start`` and
-stays high until reset. From then on ``test_bist_fail`` is valid, and a bit is
-1 when its macro read a wrong value. While ``test_bist_mode`` is high,
-``key_credit`` and ``res_valid`` are low, keys are ignored and no lane issues
-a request. After BIST, the macros hold test patterns, so a reset (which
-reloads the never-matching entries) must follow before functional use.
+``test_bist_done`` is low from reset until the march ends. It rises less than
+6,000 cycles after ``test_bist_start`` and stays high until reset. From then on
+``test_bist_fail`` is valid, and a bit is 1 when its macro read a wrong value.
+While ``test_bist_mode`` is high, ``key_credit`` and ``res_valid`` are low,
+keys are ignored and no lane issues a request. After BIST, the macros hold test
+patterns, so a reset (which reloads the never-matching entries) must follow
+before functional use.
 
 ======================  =========================================================
 Fail bit                Macro

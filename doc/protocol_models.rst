@@ -225,8 +225,9 @@ pipeline_no_invalidate     a rule write's answer does not   no rule read before
                                                             is cached
 pipeline_wait_bound        a request may be passed by at    request waits for
                            most one grant of the other      more grants than
-                           lane                             the interface
-                                                            allows
+                           lane, and heads that start       the interface
+                           waiting together go in any       allows
+                           order
 =========================  ===============================  ==================
 
 What the models leave out
@@ -289,15 +290,18 @@ the commit is granted. After each answer has been taken, keys that only the
 old rule matches must get no match, which fails when an old copy is cached.
 In the third part lane 0 looks up right behind its own commit.
 
-``pipeline_wait_bound`` refutes the claim that no lane waits for more than
-three grants (Interface, Requests that meet). Both lanes miss into bank 0 on
-two edges in a row. Lane 0's first request is granted and lane 1's waits. At
-the next edge lane 1's waiting request is granted and both second requests
-arrive together, lane 1's first. Lane 0's second request then waits for two
-grants, one more than the two-lane form of the claim allows. With four lanes
-and three credits each, twelve requests can wait for one bank, so a request
-waits for at most eleven grants, and a bound of three cannot be checked by the
-testbench.
+``pipeline_wait_bound`` checks the bound of Interface, Requests that meet,
+in its two-lane form, with the order among heads that start waiting together
+left free. Both lanes miss into bank 0 on two edges in a row. Lane 0's first
+request is granted and lane 1's waits. At the next edge lane 1's waiting
+request is granted and both second requests arrive together. If lane 1's goes
+first, lane 0's second request waits for two grants, and the run stops with
+its error. The resolver orders such heads round-robin from the lane after the
+one just granted, so lane 1 goes last and that trace cannot occur in the
+design. The model does not hold the resolver's order, so no run proves the
+bound. The testbench's bank run checks it where lanes 1 to 3 keep bank 0
+busy: each lone miss of lane 0 must return within three cycles of the miss
+latency.
 
 A further fault lies in the rules for stored rules. A rule held in one bucket
 that leaves a bucket bit free is, once cached, the answer to keys of another
