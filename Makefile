@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci ci-function ci-flow ci-bank-early ci-top-early clean
+.PHONY: all ci ci-function ci-flow ci-bank-early ci-top-early floorplan-test clean
 
 all: bank-place top-place
 
@@ -15,8 +15,9 @@ include flow/flat.mk
 include flow/views.mk
 include tb/netlist.mk
 
-# the test command: model tests, then the function checks of both levels beside the flow
-ci: model-test
+# the test command: model tests and the floorplan check's cases, then the function checks of both
+# levels beside the flow
+ci: model-test floorplan-test
 	$(MAKE) --no-print-directory --output-sync=target -j2 ci-function ci-flow
 
 # two sign-off runs side by side broke the second one's bench build, so these go one at a time
@@ -39,6 +40,10 @@ ci-bank-early:
 ci-top-early:
 	$(SIGNOFF) run signoff/pimento_pce.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/ci_pimento_pce_early
 
+# pins on the wrong side of small databases, each of which the floorplan check must name
+floorplan-test:
+	$(PYTHON) scripts/check_floorplan_cases.py
+
 clean:
 	rm -rf $(BUILD)/*
 
@@ -58,6 +63,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run signoff/pce_bank.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory -j1 top-synth top-floorplan top-place top-place-repair top-cts top-route top-final top-clocks top-abstract || status=1; \
+	$(MAKE) --no-print-directory -j1 top-check || status=1; \
 	$(SIGNOFF) run signoff/pimento_pce.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing layout-figures ir-levels netlist-checks views || status=1; \
 	exit $$status

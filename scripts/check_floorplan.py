@@ -2,6 +2,7 @@
 """Holds a placed database and the flow settings to a level's floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -77,37 +78,80 @@ def check_outline(report, block, targets, dbu):
                   f"target {limits['min']} to {limits['max']}")
 
 
+def side_of(box, outline):
+    x0, y0, x1, y1 = box
+    touched = [side for side, hit in (("west", x0 <= outline.xMin()), ("east", x1 >= outline.xMax()),
+                                      ("south", y0 <= outline.yMin()), ("north", y1 >= outline.yMax())) if hit]
+    return " and ".join(touched) or "inside"
+
+
 def check_pins(report, block, targets):
     die = block.getDieArea()
-    edges = set(targets["pins"]["edges"])
+    sides = targets["pin_sides"]
     layers = set(targets["pins"]["layers"])
     supply_layers = set(targets["supply_pins"]["layers"])
     misplaced = []
     signal = 0
     supply = 0
     for term in block.getBTerms():
+        name = term.getName()
         pins = term.getBPins()
         if not pins:
-            misplaced.append(f"{term.getName()} has no pin")
+            misplaced.append((name, "has no pin"))
             continue
         is_supply = term.getSigType() in ("POWER", "GROUND")
+        wanted = [side for side, patterns in sides.items()
+                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if not is_supply and len(wanted) != 1:
+            misplaced.append((name, f"has {' and '.join(wanted) or 'no side'} in the targets"))
+            continue
         for pin in pins:
             for shape in pin.getBoxes():
                 layer = shape.getTechLayer().getName()
                 if is_supply:
                     supply += 1
                     if layer not in supply_layers:
-                        misplaced.append(f"{term.getName()} on {layer}")
+                        misplaced.append((name, f"on {layer}"))
                     continue
                 signal += 1
-                x0, y0, x1, y1 = box_of(shape)
-                side = {x0 <= die.xMin(): "west", x1 >= die.xMax(): "east",
-                        y0 <= die.yMin(): "south", y1 >= die.yMax(): "north"}.get(True, "inside")
-                if side not in edges or layer not in layers:
-                    misplaced.append(f"{term.getName()} {side} on {layer}")
+                side = side_of(box_of(shape), die)
+                if side != wanted[0] or layer not in layers:
+                    misplaced.append((name, f"{side} on {layer}, target {wanted[0]}"))
     report.result("pins", not misplaced and signal > 0 and supply > 0,
-                  f"{signal} signal pin shapes on {sorted(edges)} {sorted(layers)}, {supply} supply pin shapes on "
-                  f"{sorted(supply_layers)}" + (f"; off target: {misplaced[:8]}" if misplaced else ""))
+                  f"{signal} signal pin shapes, each on its port's side of {sorted(sides)} on {sorted(layers)}, "
+                  f"{supply} supply pin shapes on {sorted(supply_layers)}"
+                  + (f"; {len(misplaced)} off target: {[' '.join(entry) for entry in misplaced[:8]]}"
+                     if misplaced else ""))
+    return [name for name, _ in misplaced]
+
+
+def check_bank_pins(report, block, targets):
+    rules = targets["banks"]
+    edge = rules["pin_edge"]
+    misplaced = []
+    signal = 0
+    for name in rules["north_to_south"]:
+        inst = block.findInst(name)
+        if inst is None or not inst.getMaster().isBlock():
+            misplaced.append((name, "is not a macro"))
+            continue
+        outline = inst.getBBox()
+        count = 0
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            count += 1
+            side = side_of(box_of(iterm.getBBox()), outline)
+            if side != edge:
+                misplaced.append((f"{name}/{iterm.getMTerm().getName()}", f"{side} in {inst.getOrient()}"))
+        if not count:
+            misplaced.append((name, "has no signal pin"))
+        signal += count
+    report.result("bank pins", not misplaced,
+                  f"{signal} signal pins of {len(rules['north_to_south'])} banks, each on its bank's {edge} edge"
+                  + (f"; {len(misplaced)} off target: {[' '.join(entry) for entry in misplaced[:8]]}"
+                     if misplaced else ""))
+    return [name for name, _ in misplaced]
 
 
 def check_macros(report, block, targets, dbu):
@@ -344,13 +388,16 @@ def main():
         return 1
 
     print(f"check_floorplan: {targets.get('level')} from {path}")
-    for check in (lambda: check_utilization(report, block, targets, dbu),
-                  lambda: check_outline(report, block, targets, dbu),
-                  lambda: check_pins(report, block, targets),
-                  lambda: check_macros(report, block, targets, dbu),
-                  lambda: check_taps(report, block, targets, dbu),
-                  lambda: check_routing(report, block, targets, config),
-                  lambda: check_scan(report, block, targets)):
+    checks = [lambda: check_utilization(report, block, targets, dbu),
+              lambda: check_outline(report, block, targets, dbu),
+              lambda: check_pins(report, block, targets),
+              lambda: check_macros(report, block, targets, dbu),
+              lambda: check_taps(report, block, targets, dbu),
+              lambda: check_routing(report, block, targets, config),
+              lambda: check_scan(report, block, targets)]
+    if "banks" in targets:
+        checks.insert(3, lambda: check_bank_pins(report, block, targets))
+    for check in checks:
         try:
             check()
         except Exception as error:

@@ -184,20 +184,21 @@ sign-off is the installed `signoff` command, which the project configures in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): model tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels, placement of `pce_bank` with its checks and views, `signoff run --early` on both levels, and the floorplan check |
+| `make ci` | the test command (`.ci/run` calls it): model tests, the floorplan check's cases, `signoff run --only lock,design,bench,coverage,mutants` on both levels, placement of `pce_bank` with its checks and views, `signoff run --early` on both levels, and the floorplan check |
 | `make sim` | every bench run in Verilator, directly |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `make bank-place`, `make bank-cts`, `make bank-route`, `make bank-final` | the partition through each stage |
 | `make bank-eco` | repair of the routed partition with extracted parasitics, rerouting only what it changed; a stage of `make signoff` |
 | `make cache-equiv`, `make config-equiv` | Yosys equivalence of the sliced rule cache and configuration unit against their unsliced versions (read from the repository's history) |
 | `make top-place`, `make top-place-repair`, `make top-cts`, `make top-route`, `make top-final` | the top through each stage |
-| `make bank-check`, `make top-check` | the floorplan and scan targets on a placed database |
+| `make bank-check`, `make top-check` | the floorplan and scan targets on a placed database, with each port on its own side and, at the top, each bank's pins on its pin edge |
+| `make floorplan-test` | the floorplan check on small databases with pins on the wrong side, each of which it must name |
 | `make bank-clocks`, `make top-clocks` | insertion delay and skew, one corner a session, and the partitions' registers against the top's |
 | `make netlist-checks` | scan shift, four-state reset, BIST with planted faults and macro paths on the final netlists |
 | `make flat-timing`, `make ir-levels`, `make layout-figures` | flat timing of both levels, the drop across both levels, and the figures sign-off does not measure |
 | `make bank-abstract`, `make top-abstract` | the flow's LEF and Liberty of each level for the level above, one corner a session |
 | `make views` | hand-off views of both levels in `build/views/`, from the final databases and the two sign-off runs (Integration notes, Views) |
-| `make signoff` | both levels from a clean build to GDS, sign-off of each with `--record`, and the project's own checks |
+| `make signoff` | both levels from a clean build to GDS, the floorplan check of each, sign-off of each with `--record`, and the project's own checks |
 
 `build/` holds every result and is not committed. `make signoff` has not yet
 run from a clean checkout to its end; the runs above were made stage by
