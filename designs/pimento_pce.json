@@ -45,7 +45,8 @@
       "+test=latency",
       "+test=bist",
       "+test=unwritten",
-      "+test=positions"
+      "+test=positions",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

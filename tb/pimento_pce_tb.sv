@@ -28,6 +28,7 @@ module pimento_pce_tb;
   localparam int MISS_LATENCY = 11;
   localparam int ERROR_LATENCY = 5;
   localparam int CREDIT_LATENCY = 2;
+  localparam int PACKETS = 1000;
   localparam int BIST_LIMIT = 6000;
   // single-port macros take one operation per cycle
   localparam int MARCH_CYCLES = 10 * 256;
@@ -80,11 +81,13 @@ module pimento_pce_tb;
     logic [47:0] expect_a;
     logic [47:0] expect_b;
     logic has_b;
+    logic b_new;
     logic decided;
     logic from_file;
     logic is_write;
     logic [31:0] line;
     logic [31:0] accept_cycle;
+    logic [31:0] write_number;
   } expect_t;
 
   typedef struct packed {
@@ -127,6 +130,7 @@ module pimento_pce_tb;
     int ready_percent[4] = '{100, 100, 100, 100};
     int offer_percent[4] = '{100, 100, 100, 100};
     int drop_request[4] = '{0, 0, 0, 0};
+    int hold_edge[4] = '{0, 0, 0, 0};
     bit parser_in_reset = 1'b1;
     bit ignore_keys = 1'b0;
     bit reset_keys = 1'b0;
@@ -154,6 +158,7 @@ module pimento_pce_tb;
     int credit_run[4] = '{0, 0, 0, 0};
     int first_send_cycle[4] = '{-1, -1, -1, -1};
     int first_result_cycle[4] = '{-1, -1, -1, -1};
+    int last_take_cycle[4] = '{-1, -1, -1, -1};
     int credit_bursts_seen = 0;
     int last_latency[4] = '{-1, -1, -1, -1};
     int last_credit_latency[4] = '{-1, -1, -1, -1};
@@ -194,6 +199,17 @@ module pimento_pce_tb;
     logic [6:0] undo_bucket_position[4][8];
     logic [6:0] undo_bank_position[2];
 
+    // per lane, the write whose new result a key of the lane was last given
+    int write_count = 0;
+    int new_seen[4] = '{-1, -1, -1, -1};
+    logic [127:0] new_seen_key[4];
+    int new_seen_edge[4];
+    int sides_checked = 0;
+    string sides[4] = '{"", "", "", ""};
+    byte side_at[4][int];
+    bit log_sends = 1'b0;
+    int sent_edges[4][$];
+
     // +break=NAME spoils one expectation or stimulus of the bench, to show that its check can fail
     function bit breaking(string name);
       return break_name == name;
@@ -233,6 +249,7 @@ module pimento_pce_tb;
       bank_position[1] = 7'd15;
       writes_outstanding = 0;
       undo_valid = 1'b0;
+      new_seen = '{-1, -1, -1, -1};
       live.delete();
     endfunction
 
@@ -415,6 +432,8 @@ module pimento_pce_tb;
               if (now != expect_q[lane][n].expect_a) begin
                 expect_q[lane][n].has_b = 1'b1;
                 expect_q[lane][n].expect_b = now;
+                expect_q[lane][n].b_new = 1'b1;
+                expect_q[lane][n].write_number = 32'(write_count);
               end
             end
           end
@@ -444,6 +463,7 @@ module pimento_pce_tb;
           if (changes) begin
             entry.is_write = 1'b1;
             writes_outstanding++;
+            write_count++;
             widen_pending();
           end
         end else begin
@@ -462,6 +482,7 @@ module pimento_pce_tb;
             if (old != entry.expect_a) begin
               entry.has_b = 1'b1;
               entry.expect_b = old;
+              entry.write_number = 32'(write_count);
             end
           end else begin
             entry.decided = 1'b0;
@@ -489,6 +510,33 @@ module pimento_pce_tb;
       return $sformatf("%012h (kind %0d tag %04h word %08h)", result, result[47:46], result[45:32], result[31:0]);
     endfunction
 
+    // A lane may be given the new result of a write after the old one, never the old one after the
+    // new one. A key accepted before the write holds the new result in expect_b, a later one the old.
+    function void check_side(int lane, expect_t entry, logic [47:0] got);
+      logic [47:0] new_side;
+      logic [47:0] old_side;
+      if (!entry.decided || !entry.has_b)
+        return;
+      new_side = (entry.b_new ^ breaking("write_order")) ? entry.expect_b : entry.expect_a;
+      old_side = (entry.b_new ^ breaking("write_order")) ? entry.expect_a : entry.expect_b;
+      sides_checked++;
+      if (got === new_side) begin
+        sides[lane] = {sides[lane], "N"};
+        side_at[lane][int'(entry.accept_cycle)] = "N";
+        if (new_seen[lane] != int'(entry.write_number)) begin
+          new_seen[lane] = int'(entry.write_number);
+          new_seen_key[lane] = entry.key;
+          new_seen_edge[lane] = int'(entry.accept_cycle);
+        end
+      end else if (got === old_side) begin
+        sides[lane] = {sides[lane], "O"};
+        side_at[lane][int'(entry.accept_cycle)] = "O";
+        if (new_seen[lane] == int'(entry.write_number))
+          fail($sformatf("lane %0d: key %h accepted at edge %0d was given %s, the result before a rule write, after key %h accepted at edge %0d had been given the result after it",
+                         lane, entry.key, entry.accept_cycle, describe(got), new_seen_key[lane], new_seen_edge[lane]));
+      end
+    endfunction
+
     function void take_result(int lane, logic [47:0] got);
       expect_t entry;
       logic [47:0] filed;
@@ -498,6 +546,7 @@ module pimento_pce_tb;
         expect_q[1][1] = entry;
       end
       results_taken[lane]++;
+      last_take_cycle[lane] = cycle;
       if (expect_q[lane].size() == 0) begin
         fail($sformatf("lane %0d: result %s with no accepted key waiting for one", lane, describe(got)));
         return;
@@ -520,6 +569,7 @@ module pimento_pce_tb;
         if (got !== filed)
           fail($sformatf("case file line %0d: lane %0d key %h accepted at edge %0d expected %s got %s",
                          entry.line, lane, entry.key, entry.accept_cycle, describe(filed), describe(got)));
+        check_side(lane, entry, got);
         if (breaking("case_model"))
           entry.expect_a[1] = ~entry.expect_a[1];
         if (entry.decided && filed != entry.expect_a && !(entry.has_b && filed == entry.expect_b))
@@ -531,6 +581,7 @@ module pimento_pce_tb;
           fail($sformatf("lane %0d: key %h accepted at edge %0d expected %s%s got %s",
                          lane, entry.key, entry.accept_cycle, describe(entry.expect_a),
                          entry.has_b ? {" or ", describe(entry.expect_b)} : "", describe(got)));
+        check_side(lane, entry, got);
       end
     endfunction
 
@@ -671,7 +722,7 @@ module pimento_pce_tb;
             accept(lane, offer);
           end
         end else if (credits[lane] > 0 && offer_q[lane].size() > 0 && ($urandom % 100) < offer_percent[lane]
-                     && !(skip_one_cycle && first_send_cycle[lane] < 0)) begin
+                     && cycle + 1 >= hold_edge[lane] && !(skip_one_cycle && first_send_cycle[lane] < 0)) begin
           offer = offer_q[lane].pop_front();
           key_valid[lane] = 1'b1;
           key_data[128*lane +: 128] = offer.key;
@@ -681,6 +732,8 @@ module pimento_pce_tb;
             first_send_cycle[lane] = cycle + 1;
           credit_probe_cycle[lane] = cycle + 1;
           last_accept_cycle[lane] = cycle + 1;
+          if (log_sends)
+            sent_edges[lane].push_back(cycle + 1);
         end else if (skip_one_cycle && credits[lane] > 0 && first_send_cycle[lane] < 0) begin
           skip_one_cycle = 1'b0;
         end
@@ -824,6 +877,45 @@ module pimento_pce_tb;
       key[77:14] = payload;
       key[13:0] = 14'($urandom);
       return key;
+    endfunction
+
+    // compares its type, bank-select and bucket bits
+    function rule_t typed_rule(int bank, int bucket, int way, logic [31:0] word);
+      rule_t rule;
+      rule = make_rule(bank, bucket, way, way);
+      rule.mask[127:124] = 4'hF;
+      if (rule.value[127:124] == 4'hF)
+        rule.value[124] = 1'b0;
+      rule.word = word;
+      return rule;
+    endfunction
+
+    // the same location with one other compared value bit inverted, so no key matches both
+    function rule_t flipped_rule(rule_t rule, logic [31:0] word);
+      rule_t flipped;
+      logic [127:0] fixed;
+      int position;
+      fixed = place('0, rule.bank, rule.bucket, 1'b1);
+      fixed[127:124] = 4'hF;
+      do begin
+        position = 14 + $urandom % 110;
+      end while (!rule.mask[position] || fixed[position]);
+      flipped = rule;
+      flipped.value[position] = ~rule.value[position];
+      flipped.word = word;
+      return flipped;
+    endfunction
+
+    function logic [127:0] empty_key(int bank);
+      int bucket;
+      bit empty;
+      do begin
+        bucket = $urandom % 256;
+        empty = 1'b1;
+        for (int way = 0; way < WAYS; way++)
+          empty = empty && free_entry(bank, bucket, way);
+      end while (!empty);
+      return place(random_key(), bank, bucket, 1'b0);
     endfunction
 
     function bit free_entry(int bank, int bucket, int way);
@@ -973,6 +1065,7 @@ module pimento_pce_tb;
   task automatic finish_run();
     $display("summary: %0d results checked, %0d from case files, lookups accepted %0d %0d %0d %0d",
              env.results_checked, env.file_results, env.accepted[0], env.accepted[1], env.accepted[2], env.accepted[3]);
+    $display("order: %0d results of keys that overlap a rule write were checked against each lane's earlier results", env.sides_checked);
     if (env.errors == 0)
       $display("BENCH PASS");
     else
@@ -1237,6 +1330,7 @@ module pimento_pce_tb;
   endtask
 
   task automatic run_peak();
+    int span;
     int rate;
     int per_lane[4];
     rule_t rules[4];
@@ -1256,6 +1350,23 @@ module pimento_pce_tb;
     if (rate < (env.breaking("peak_rate") ? 4001 : 4000))
       env.fail($sformatf("peak: %0d lookups per 1000 cycles with every key hitting, four lanes must sustain 4000", rate));
     settle("peak");
+
+    // configuration packets on lanes 1 to 3 are answered like hits, one a cycle, so a lane's last
+    // answer is taken five cycles after the last packet's edge, allowed five more
+    for (int lane = 1; lane < 4; lane++) begin
+      env.first_send_cycle[lane] = -1;
+      for (int n = 0; n < PACKETS; n++)
+        env.send(lane, env.packet($urandom % 16, $urandom % 4, $urandom % 256, $urandom % 8, 64'(env.random128())));
+    end
+    drain("packets on lanes 1 to 3", 4 * PACKETS);
+    for (int lane = 1; lane < 4; lane++) begin
+      span = env.last_take_cycle[lane] - env.first_send_cycle[lane];
+      $display("peak: lane %0d answered %0d configuration packets in %0d cycles", lane, PACKETS, span);
+      if (span > PACKETS + ERROR_LATENCY + 5)
+        env.fail($sformatf("peak: lane %0d answered %0d configuration packets in %0d cycles from the first one's edge, one a cycle allows %0d",
+                           lane, PACKETS, span, PACKETS + ERROR_LATENCY + 5));
+    end
+    settle("peak packets");
   endtask
 
   task automatic run_bank();
@@ -2554,6 +2665,163 @@ module pimento_pce_tb;
     $display("positions: every key bit served as each bucket position of every bank on every lane");
   endtask
 
+  // Lane 0's rule write is sampled at edge zero and each lane's queued keys from its own edge
+  // on, one a cycle. The lanes hold every credit, and each key is checked against its edge.
+  task automatic timed(string label, int edges[4]);
+    int zero;
+    int count[4];
+    int waited;
+    zero = env.cycle + 8;
+    for (int lane = 0; lane < 4; lane++) begin
+      count[lane] = env.offer_q[lane].size();
+      env.hold_edge[lane] = zero + edges[lane];
+      env.sent_edges[lane].delete();
+      env.sides[lane] = "";
+    end
+    env.log_sends = 1'b1;
+    waited = 0;
+    while ((env.offer_q[0].size() > 0 || env.offer_q[1].size() > 0 || env.offer_q[2].size() > 0 || env.offer_q[3].size() > 0)
+           && waited < 64) begin
+      tick();
+      waited++;
+    end
+    env.log_sends = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int n = 0; n < count[lane]; n++)
+        if (n >= env.sent_edges[lane].size() || env.sent_edges[lane][n] != zero + edges[lane] + n)
+          env.fail($sformatf("bench: %s: lane %0d key %0d not sampled at edge %0d from the write", label, lane, n, edges[lane] + n));
+    drain(label);
+  endtask
+
+  // R0 is cached by lane 1, R1 differs from it in one compared bit and is staged for its way. The
+  // commit of R1 is sampled at edge 0, lane 1's key of R1 (K1) at edge k1 and its key of R0 (K0) at k1 + 1.
+  task automatic quiet_case(int bank, int k1, string label);
+    rule_t old_rule;
+    rule_t new_rule;
+    int way;
+    int edges[4];
+    way = $urandom % WAYS;
+    old_rule = env.typed_rule(bank, env.free_bucket(bank, way), way, 32'h0000_0000);
+    new_rule = env.flipped_rule(old_rule, 32'h05CC_D800);
+    env.write_rule(old_rule);
+    env.stage_rule(new_rule);
+    drain("rules of the quiet bank");
+    env.send(1, env.key_for(old_rule));
+    drain("R0 cached");
+    env.send(0, env.packet(OP_COMMIT, bank, new_rule.bucket, way, {32'd0, new_rule.word}));
+    env.send(1, env.key_for(new_rule));
+    env.send(1, env.key_for(old_rule));
+    edges = '{0, k1, 0, 0};
+    timed(label, edges);
+    $display("order: %s, bank %0d, K1 at edge %0d, K0 at edge %0d: lane 1 sides %s (N new, O old)",
+             label, bank, k1, k1 + 1, env.sides[1]);
+  endtask
+
+  // R is stored but not cached. Lane 2's key of R at edge lane2 caches it, R is deleted at edge
+  // 0, and lane 1 sends eight keys of R from edge 1.
+  task automatic delete_case(int bank, int lane2);
+    rule_t rule;
+    int way;
+    int edges[4];
+    way = $urandom % WAYS;
+    rule = env.typed_rule(bank, env.free_bucket(bank, way), way, $urandom);
+    env.write_rule(rule);
+    drain("rule to delete");
+    env.send(0, env.packet(OP_DELETE, bank, rule.bucket, way, 64'd0));
+    for (int n = 0; n < 8; n++)
+      env.send(1, env.key_for(rule));
+    env.send(2, env.key_for(rule));
+    edges = '{0, 1, lane2, 0};
+    timed("delete beside a miss", edges);
+    $display("order: delete, bank %0d, lane 2 key at edge %0d, lane 1 keys at edges 1 to 8: lane 1 sides %s, lane 2 %s",
+             bank, lane2, env.sides[1], env.sides[2]);
+  endtask
+
+  // R0 is cached by lane 1 and R1 staged. From one edge on, lanes 2 and 3 send keys of empty
+  // buckets of the bank in every cycle, and lane 1 in turn a key of an empty bucket, K1 and K0. The
+  // commit of R1 is sampled eight edges after the K1 of the pair-th K1 and K0 sampled at
+  // consecutive edges.
+  task automatic busy_case(int bank, int pair);
+    rule_t old_rule;
+    rule_t new_rule;
+    int way;
+    int start;
+    int pairs;
+    int next;
+    int k1_edge;
+    int waited;
+    way = $urandom % WAYS;
+    old_rule = env.typed_rule(bank, env.free_bucket(bank, way), way, 32'hCF6E_233C);
+    new_rule = env.flipped_rule(old_rule, 32'h982F_0F40);
+    env.write_rule(old_rule);
+    env.stage_rule(new_rule);
+    drain("rules of the busy bank");
+    env.send(1, env.key_for(old_rule));
+    drain("R0 cached");
+    start = env.cycle + 4;
+    for (int lane = 0; lane < 4; lane++) begin
+      env.sent_edges[lane].delete();
+      env.sides[lane] = "";
+      env.hold_edge[lane] = start;
+    end
+    for (int n = 0; n < 300; n++) begin
+      env.send(2, env.empty_key(bank));
+      env.send(3, env.empty_key(bank));
+      env.send(1, env.empty_key(bank));
+      env.send(1, env.key_for(new_rule));
+      env.send(1, env.key_for(old_rule));
+    end
+    env.log_sends = 1'b1;
+    pairs = 0;
+    next = 1;
+    k1_edge = -1;
+    waited = 0;
+    while (k1_edge < 0 && waited < 1000) begin
+      tick();
+      waited++;
+      while (next + 1 < env.sent_edges[1].size()) begin
+        if (env.sent_edges[1][next + 1] == env.sent_edges[1][next] + 1 && k1_edge < 0) begin
+          pairs++;
+          if (pairs == pair)
+            k1_edge = env.sent_edges[1][next];
+        end
+        next += 3;
+      end
+    end
+    if (k1_edge < 0) begin
+      env.fail($sformatf("bench: busy bank %0d: lane 1 sampled fewer than %0d K1 and K0 at consecutive edges", bank, pair));
+    end else begin
+      env.hold_edge[0] = k1_edge + 8;
+      env.send(0, env.packet(OP_COMMIT, bank, new_rule.bucket, way, {32'd0, new_rule.word}));
+      while (env.offer_q[0].size() > 0)
+        tick();
+      if (env.sent_edges[0].size() != 1 || env.sent_edges[0][0] != k1_edge + 8)
+        env.fail($sformatf("bench: busy bank %0d: the commit was not sampled eight edges after K1 (edge %0d)", bank, k1_edge));
+      tick(40);
+    end
+    env.log_sends = 1'b0;
+    env.stop_offers();
+    drain("busy bank", 4000);
+    if (k1_edge >= 0)
+      $display("order: busy bank %0d, pair %0d (K1 %0d edges after the traffic began), K1 at edge -8 side %s, K0 at edge -7 side %s, lane 1 sides %s (N new, O old)",
+               bank, pair, k1_edge - start,
+               env.side_at[1].exists(k1_edge) ? string'(env.side_at[1][k1_edge]) : "none",
+               env.side_at[1].exists(k1_edge + 1) ? string'(env.side_at[1][k1_edge + 1]) : "none", env.sides[1]);
+  endtask
+
+  task automatic run_order();
+    first_reset();
+    quiet_case(2, 1, "quiet bank");
+    for (int k1 = -4; k1 <= 10; k1++)
+      quiet_case(k1 & 3, k1, "quiet bank sweep");
+    for (int lane2 = -3; lane2 <= 1; lane2++)
+      delete_case((lane2 + 4) % 4, lane2);
+    // the first two pairs come from the initial credits, later ones from credits returned
+    for (int n = 0; n < 4; n++)
+      busy_case(n, n + 1);
+    settle("order");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", env.test_name));
     void'($value$plusargs("break=%s", env.break_name));
@@ -2573,6 +2841,7 @@ module pimento_pce_tb;
       "bist": run_bist();
       "unwritten": run_unwritten();
       "positions": run_positions();
+      "order": run_order();
       default: env.fail($sformatf("unknown run '%s'", env.test_name));
     endcase
     if (env.breaking("watchdog")) begin
