@@ -11,6 +11,7 @@ module pce_config (
   input  wire [2:0]    next_way,
   input  wire [7:0]    next_address,
   input  wire          packet_load,
+  input  wire          next_config,
   input  wire          capture,
   output wire          answer_local,
   output wire [1:0]    answer_kind,
@@ -18,6 +19,7 @@ module pce_config (
   output wire          to_bank,
   output wire          block,
   output wire          stop_lookups,
+  output wire          write_wait_next,
   input  wire [3:0]    lane_quiet,
   input  wire [63:0]   dropped_keys,
 
@@ -49,6 +51,7 @@ module pce_config (
   wire next_address_ok = (next_address <= 8'h08) | ((next_address >= 8'h10) & (next_address <= 8'h13));
   wire next_to_bank = next_bank_opcode & next_way_ok & ((next_opcode != `PCE_OP_READ_RULE) | next_part_ok);
   wire next_read_ok = next_read & next_address_ok;
+  wire next_rule_write = next_config & ((next_opcode == `PCE_OP_COMMIT) | (next_opcode == `PCE_OP_DELETE)) & next_way_ok;
 
   reg        to_bank_q;
   reg        position_q;
@@ -128,21 +131,35 @@ module pce_config (
   // a position write waits until every issued request has returned
   wire apply = position_pending & (&lane_quiet);
 
+  // a commit or delete waits in lane 0's lookup register from the edge at
+  // which it loads until every lane is quiet, and the cache is cleared as it
+  // leaves. each lane's keys then see the old rule and then the new one,
+  // because no key compares or reaches the bank between the drain and the
+  // write's grant.
+  reg  write_wait;
+  wire release_write = write_wait & (&lane_quiet);
+  wire position_next = (capture & position_opcode) | (position_pending & !apply);
+
+  assign write_wait_next = (packet_load & next_rule_write) | (write_wait & !release_write);
+
+  // one stop register for both waits, so the lanes' load enables see a flop
+  reg stop;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       position_pending <= 1'b0;
+      write_wait <= 1'b0;
+      stop <= 1'b0;
     end else begin
+      write_wait <= write_wait_next;
+      stop <= position_next | write_wait_next;
       if (start) begin
         busy <= 1'b1;
       end else if (bank_answer | apply) begin
         busy <= 1'b0;
       end
-      if (start & position_opcode) begin
-        position_pending <= 1'b1;
-      end else if (apply) begin
-        position_pending <= 1'b0;
-      end
+      position_pending <= position_next;
     end
   end
 
@@ -164,7 +181,7 @@ module pce_config (
   end
 
   assign block = busy;
-  assign stop_lookups = position_pending;
+  assign stop_lookups = stop;
 
   // key bit positions, loaded by reset or by an applied position write. they
   // are held inverted, because the flops have only an inverted output and the
@@ -218,17 +235,17 @@ module pce_config (
   assign position_slot = held_slot;
   assign position_word = {28'd0, held_opcode};
 
-  // the cache is cleared in the cycle after the positions change, which no
-  // lookup or return can see, because every lane is quiet in that cycle and
-  // starts its next lookup only after it. this keeps the wait for the lanes
-  // out of the cache's victim choice.
+  // the cache is cleared in the cycle after the positions change or a rule
+  // write is released, which no lookup or return can see, because every lane
+  // is quiet in that cycle and starts its next lookup only after it. this
+  // keeps the wait for the lanes out of the cache's victim choice.
   reg invalidate_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       invalidate_q <= 1'b0;
     end else begin
-      invalidate_q <= apply;
+      invalidate_q <= apply | release_write;
     end
   end
 

@@ -29,12 +29,14 @@ module pce_lane #(
   output wire [2:0]   config_way,
   output wire [7:0]   config_address,
   output wire         config_load,
+  output wire         config_next,
   input  wire         config_local,
   input  wire [1:0]   config_kind,
   input  wire [31:0]  config_word,
   input  wire         config_to_bank,
   input  wire         config_block,
   input  wire         stop_lookups,
+  input  wire         write_wait_next,
   output wire         quiet,
 
   input  wire         rob_ready,
@@ -166,12 +168,19 @@ module pce_lane #(
 
   wire [127:0] l1_key = ~l1_key_n;
 
+  reg          l1_ready_q;
+
+  // lane 0 holds a commit or delete in L1 while the lanes drain. the hold is
+  // folded into a register beside l1_valid, so that it adds no gate to the
+  // load enables.
+  wire l1_ready = CONFIG_LANE ? l1_ready_q : l1_valid;
+
   wire l1_lookup = l1_valid & !l1_config;
   wire l2_free = !l2_valid | l2_issue;
-  wire l1_advance = l1_valid & l2_free;
+  wire l1_advance = l1_ready & l2_free;
 
-  // a configuration packet leaves L1 empty behind it
-  wire l1_load = func_enable & (fifo_count != 4'd0) & rob_ready & !stop_lookups & !(CONFIG_LANE & config_block) & (!l1_valid | (l1_advance & !l1_config));
+  // on lane 0 a configuration packet leaves L1 empty behind it
+  wire l1_load = func_enable & (fifo_count != 4'd0) & rob_ready & !stop_lookups & !(CONFIG_LANE & config_block) & (!l1_valid | (l1_advance & !(CONFIG_LANE & l1_config)));
 
   assign pop = l1_load;
 
@@ -214,11 +223,15 @@ module pce_lane #(
     l1_slot <= rob_slot;
   end
 
+  wire l1_valid_next = l1_load | (l1_valid & !l1_advance);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       l1_valid <= 1'b0;
+      l1_ready_q <= 1'b0;
     end else begin
-      l1_valid <= l1_load | (l1_valid & !l1_advance);
+      l1_valid <= l1_valid_next;
+      l1_ready_q <= l1_valid_next & !write_wait_next;
     end
   end
 
@@ -235,6 +248,7 @@ module pce_lane #(
   assign config_way = fifo_head[109:107];
   assign config_address = fifo_head[21:14];
   assign config_load = CONFIG_LANE & l1_load;
+  assign config_next = CONFIG_LANE & head_config;
 
   // answers at L1 to L2
   // bucket index from the positions of the key's own bank, so that the request
@@ -355,6 +369,7 @@ module pce_lane #(
     end
   end
 
-  assign quiet = !l1_valid & ((outstanding + {5'd0, l2_load_q}) == {3'd0, return_count});
+  // a held rule write does not count
+  assign quiet = !l1_ready & ((outstanding + {5'd0, l2_load_q}) == {3'd0, return_count});
 
 endmodule

@@ -100,6 +100,7 @@ module pimento_pce (
   wire [11:0]  config_way;
   wire [31:0]  config_address;
   wire [3:0]   config_load;
+  wire [3:0]   config_next;
   wire [3:0]   lane_quiet;
   wire [63:0]  dropped_keys;
   wire         config_local;
@@ -108,6 +109,7 @@ module pimento_pce (
   wire         config_to_bank;
   wire         config_block;
   wire         stop_lookups;
+  wire         write_wait_next;
   wire [31:0]  config_return_word;
   wire         position_answer;
   wire [4:0]   position_slot;
@@ -124,6 +126,7 @@ module pimento_pce (
     .next_way        (config_way[2:0]),
     .next_address    (config_address[7:0]),
     .packet_load     (config_load[0]),
+    .next_config     (config_next[0]),
     .packet          (lookup_key[127:0]),
     .packet_slot     (lookup_slot[4:0]),
     .capture         (config_capture[0]),
@@ -133,6 +136,7 @@ module pimento_pce (
     .to_bank         (config_to_bank),
     .block           (config_block),
     .stop_lookups    (stop_lookups),
+    .write_wait_next (write_wait_next),
     .lane_quiet      (lane_quiet),
     .dropped_keys    (dropped_keys),
     .return_valid    (ret_valid),
@@ -271,12 +275,14 @@ module pimento_pce (
         .config_way      (config_way[3*i +: 3]),
         .config_address  (config_address[8*i +: 8]),
         .config_load     (config_load[i]),
+        .config_next     (config_next[i]),
         .config_local    (config_local),
         .config_kind     (config_kind),
         .config_word     (config_word),
         .config_to_bank  (config_to_bank),
         .config_block    (config_block),
         .stop_lookups    (stop_lookups),
+        .write_wait_next (write_wait_next),
         .quiet           (lane_quiet[i]),
         .rob_ready       (rob_ready),
         .rob_slot        (rob_slot),
