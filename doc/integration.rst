@@ -7,11 +7,12 @@ from ``rst_n``. It places four copies of the hardened partition ``pce_bank``,
 whose views are handed off beside the top's. Ports, formats and the behavior
 at the ports are specified in Interface.
 
-The partition is signed off (runs ``pce_bank_route_7`` and, with its M6
-bands, ``pce_bank_route_8``). The top is not. It is routed on the current
-RTL in run ``pimento_pce_route_5`` with violations left, and some sections
-below still give figures of the earlier top of ``pimento_pce_route_2``.
-Every figure names the run that made it.
+The partition is signed off (run ``pce_bank_route_8``). The top is not. Its
+latest layout, run ``pimento_pce_route_6``, is routed on the current RTL with
+violations left and has not been through sign-off, so the top's figures here
+are those of ``pimento_pce_route_5``, and the table of Ports and budgets
+still gives those of ``pimento_pce_route_2``. Every figure names the run that
+made it.
 
 Views
 -----
@@ -273,10 +274,10 @@ read and hit registers through the way select into the top's return
 register. The partition's budgets split each of them, and the credits and
 the BIST handshake run from register to register.
 
-Inside ``pce_bank`` the figures are the worst slack of sign-off's endpoints
-whose path starts or ends at the ports, setup at SS in ``func`` and ``bist``
-and hold at FF in every mode (run ``pce_bank_route_7``). A port that starts
-the worst path of no endpoint has no figure. The flat figures come from
+Inside ``pce_bank`` the figures are the worst slack of the paths that start
+or end at the ports, setup at SS in ``func`` and ``bist``
+and hold at FF in every mode, from ``make bank-port-slack`` on the sign-off
+netlist and SPEF of ``pce_bank_route_8``. The flat figures come from
 ``make flat-timing`` on the top of ``pimento_pce_route_5`` with four copies
 of the partition of ``pce_bank_route_8``. Flat timing reports these two paths
 by name and no other port of the partition.
@@ -292,44 +293,42 @@ by name and no other port of the partition.
      - Flat (ps)
    * - ``req_valid``, ``req_key``, ``req_index``, ``req_slot``
      - 350 input delay
-     - +7.4
-     - +20.0
+     - +17.0
+     - +21.8
      - DR-1, setup -90.4 at SS in ``func`` and ``bist``, hold -34.7 at FF
    * - ``rst_n``
      - 350 input delay
-     - +78.3
-     - +18.4
+     - +74.4
+     - +19.9
      - not reported
    * - ``ret_*``
      - 350 output delay
-     - +17.7
-     - +72.8
+     - +29.7
+     - +67.8
      - DR-2, setup -64.9 at SS, hold -213.1 at SS and -199.0 at FF
    * - ``req_credit``
      - 500 output delay, register to register
-     - +264.9
-     - +77.5
+     - +270.3
+     - +72.6
      - not reported
    * - ``test_bist_start``
      - 500 input delay, register to register
-     - +83.6
-     - none
+     - +87.9
+     - +64.8
      - not reported
    * - ``test_bist_done``, ``test_bist_fail``
      - 500 output delay, register to register
-     - +244.8
-     - +71.3
+     - +253.2
+     - +68.7
      - not reported
 
-In ``pce_bank_route_7`` the request path's worst setup runs from
-``req_valid[0]`` into ``g_way[2].u_way/word[9]``, and the outputs' from
-``g_way[0].u_way/select[0]`` to ``ret_rule[201]``. In flat timing, DR-1
-misses setup by 16.5 ps from ``u_bank1``'s request copy into its grant key
-register, and DR-2 misses setup by 146.6 ps from ``u_bank2``'s way select
-into the top's return register ``ret_rule[586]``. DR-2's hold miss runs from
-a bank's return slot into the top's ``ret_slot`` register, because the
-banks' registers sit 44 to 65 ps ahead of the top's mean. Those flat
-figures rest on a layout with 29,176 routing violations.
+In ``pce_bank_route_8`` the request path's worst setup runs from
+``req_valid[3]`` into ``u_req.grant_key[125]``, and the outputs' from
+``g_way[0].u_way/select[0]`` to ``ret_rule[269]``. In flat timing, DR-2's
+hold miss runs from a bank's return registers into the top's return
+register, because the banks' registers sit 41.1 ps behind to 44.0 ps ahead
+of the top's mean at SS (``make top-clocks`` on ``pimento_pce_route_5``).
+Those flat figures rest on a layout with 32,996 routing violations.
 
 Test inputs
 -----------

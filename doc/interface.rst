@@ -191,6 +191,26 @@ rule that was read before a write can be inserted after that write's
 invalidation. Rules returned by other banks in the cycle of an invalidation
 are inserted after it.
 
+A commit or delete reaches its bank only after a drain. From the edge at which
+the write enters lane 0's lookup register no lane loads its lookup register,
+and the write waits there until every lookup that has passed the lookup stage
+on any lane has its result in its reorder buffer. The cache is cleared at the
+edge at which the write then enters lane 0's miss register, and the lanes load
+keys again from that edge. A rewritten or deleted rule therefore hits no
+compare from that edge on, two edges before the bank grants the write. Keys
+loaded after the clear are compared with entries inserted after it and, when
+they miss, are granted after the write, so no rule that the bank read before
+the write is inserted after the clear.
+
+An invalidation clears the entries at the edge that ends its cycle, so a
+compare in that cycle still sees the entries that it clears and can hit them.
+No lane compares in the cycle of the clear that precedes a rule write or
+follows a position write, and every entry that a rule write's answer clears
+was read after the write.
+
+Answers made in the top, other than a position write's, leave the cache as it
+is.
+
 Configuration packets
 ---------------------
 
@@ -279,12 +299,16 @@ Requests that meet
 ============================================  ==============================
 Case                                          Outcome
 ============================================  ==============================
-A lookup and a rule write (commit or          The bank serves them in grant
-delete) to the same bucket                    order. A lookup granted before
-                                              the write gets the old rule,
-                                              one granted after gets the
-                                              new one. Between lanes the
-                                              order is free. Every key
+A lookup and a rule write (commit or          A key that enters its lookup
+delete) to the same bucket                    register no later than the
+                                              edge at which the write
+                                              enters lane 0's gets the old
+                                              rule, and every later key
+                                              gets the new one, so each
+                                              lane's keys see the write in
+                                              key order. No lane loads a
+                                              key between the two groups
+                                              (see Rule cache). Every key
                                               accepted after the write's
                                               answer has been taken from
                                               the result port sees the new

@@ -41,24 +41,10 @@ if {$parasitics eq "spef"} {
 
 # liberty
 suppress_msg 1212
-array set process {slow SS fast FF}
-if {![info exists process($corner)]} {
+source [file join [file dirname [info script]] asap7_liberty.tcl]
+set liberty [asap7_liberty $corner]
+if {![llength $liberty]} {
   fail "no corner $corner"
-}
-set library $::env(PLATFORM_DIR)/lib/NLDM
-set liberty {}
-foreach vt {LVT RVT SLVT} {
-  lappend liberty \
-    $library/asap7sc7p5t_AO_${vt}_$process($corner)_nldm_211120.lib.gz \
-    $library/asap7sc7p5t_INVBUF_${vt}_$process($corner)_nldm_220122.lib.gz \
-    $library/asap7sc7p5t_OA_${vt}_$process($corner)_nldm_211120.lib.gz \
-    $library/asap7sc7p5t_SIMPLE_${vt}_$process($corner)_nldm_211120.lib.gz \
-    $library/asap7sc7p5t_SEQ_${vt}_$process($corner)_nldm_220123.lib
-}
-
-# The SRAM views are typical only, so both corners read the same files and the SDC derates them.
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_32x46} {
-  lappend liberty $library/$macro.lib
 }
 foreach file $liberty {
   if {![file readable $file]} {

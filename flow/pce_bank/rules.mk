@@ -82,3 +82,13 @@ bank-image:
 
 bank-clean:
 	rm -rf $(BANK_WORK)/results $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects $(BANK_ABSTRACT)
+
+# worst slack at each group of the partition's ports from its sign-off netlist and SPEF, one
+# session for each mode and corner (Integration notes, Partition budgets)
+BANK_SIGNOFF = $(abspath $(BUILD))/signoff/pce_bank
+.PHONY: bank-port-slack
+bank-port-slack:
+	$(foreach run,slow:func:SS slow:bist:SS fast:func:FF fast:shift:FF fast:bist:FF,\
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_CORNER=$(word 1,$(subst :, ,$(run))) PORT_MODE=$(word 2,$(subst :, ,$(run))) \
+	  PORT_NETLIST=$(BANK_SIGNOFF)/layout/final.v PORT_SPEF=$(BANK_SIGNOFF)/parasitics/$(word 3,$(subst :, ,$(run))).spef \
+	  sta -no_init -exit scripts/port_slack.tcl &&) true
