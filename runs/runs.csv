@@ -117,3 +117,6 @@ pimento_pce_route_5,pimento_pce,detail_route_pass_0,,,,,72017,,,18b998d
 pimento_pce_route_5,pimento_pce,detail_route_pass_1,,,,,32996,,,18b998d
 pimento_pce_route_5,pimento_pce,global_route_setup_repair_stopped,-549.0,-267649.6,,4931,,,,5bb2403
 pimento_pce_route_5,pimento_pce,signoff,-663.0,,-285.9,4931,,13584,,18b998d
+pimento_pce_route_6,pimento_pce,global_route_repair_design,-673.2,,-275.7,5075,,,,890394a
+pimento_pce_route_6,pimento_pce,detail_route_pass_0,,,,,77950,,,890394a
+pimento_pce_route_6,pimento_pce,detail_route_pass_1,,,,,36382,,,890394a

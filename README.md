@@ -24,7 +24,12 @@ bands. The routed partition is in `runs/pce_bank_route.png` (run
 
 `pce_bank` is signed off: `signoff run signoff/pce_bank.toml` ends with
 SIGNOFF PASS on the partition built from an empty build folder with the
-flow of commit 33aec0c (run `pce_bank_route_8`). `pimento_pce` is routed
+flow of commit 33aec0c (run `pce_bank_route_8`), and again, with the same
+layout, when both levels were rebuilt at 7400b40 and 890394a (run
+`pimento_pce_route_6`). The top of `pimento_pce_route_6` is the first on the
+RTL with the rule write drain and the lanes' configuration packet rate; it is
+routed but has not been through sign-off, so the top's figures below are
+those of `pimento_pce_route_5`. `pimento_pce` is routed
 but not signed off, and every miss of the top is listed in
 `signoff/pending`. The figures below name the run that made them (rows of
 `runs/runs.csv`; bench, coverage and mutant figures are CI's). CI passed on
@@ -61,6 +66,13 @@ and documents, none of which CI runs.
   run: this run's build folder lacked the synthesized netlist
   (`1_2_yosys.v`), a setup error of the run, not of the design; they passed
   on `route_4`.
+- `pimento_pce` (run `pimento_pce_route_6`, current RTL, its own tree):
+  global route overflows 5,075 times with setup at -673.2 ps after its
+  repair, detailed routing ends with 36,382 violations after two passes, and
+  the registers spread over 589.6 ps at SS (437.7 in `route_5`). The floorplan
+  check, which now holds every port to its own side and every partition pin
+  to its edge, passes. Sign-off, flat timing, the drop across both levels,
+  the netlist checks and the views were not run on it.
 - `make views` builds the hand-off views of both levels and checks them
   (Integration notes, Views). `make views-bank` was run on
   `pce_bank_route_8` and `make views-top` on `pimento_pce_route_4` (610 s,
@@ -72,7 +84,7 @@ and documents, none of which CI runs.
 | specification, interface, review table | written (`doc/`), with the scan and BIST maps; the review table holds the floorplan change's findings FR-1 to FR-4, the rule cache review's RC-1 and the bucket index review's BI-1 to BI-5 |
 | protocol models | all runs pass and the ten broken variants fail as expected, on the pipeline with the bank selected as a key loads into L1 (run `protocol_models_1`) |
 | RTL | complete at `WAYS` = 4; changed after the freeze at the top only (see RTL freeze) |
-| bench | 12 runs pass in Verilator; coverage and mutants pass at both levels in CI; the top's three surviving mutants are the listed ones of `bench_mutants_1` |
+| bench | 13 runs pass in Verilator, among them `order` (a lane never given a rule write's old rule after its new one) and the lanes' one configuration packet a cycle in `peak`; coverage and mutants pass at both levels in CI; the top's three surviving mutants are the listed ones of `bench_mutants_1` |
 | `pce_bank` | SIGNOFF PASS from an empty build folder with its M6 bands (run `pce_bank_route_8`, flow of 33aec0c), and before them (run `pce_bank_route_7`, 4142af5) |
 | `pimento_pce` | routed with its global route's overflow (4,931) and detailed routing bounded to two passes (32,996 violations); sign-off fails in slack, routing, drc, lvs, clocks, electrical and the RTL comparison, and gatesim, size and equiv did not run for a missing netlist in the run's folder (run `pimento_pce_route_5`) |
 | netlist checks | not run on `pimento_pce_route_5`; on the routed netlists of `pce_bank_route_8` and `pimento_pce_route_4`: scan shift through every chain, four-state reset, BIST, the sweep of a planted fault in each of the 52 macros and the macro paths pass (run `netlist_checks_5`) |
@@ -95,9 +107,15 @@ Open, with their figures and causes:
   them (-549.0 ps at global routing). Bands of the spine fed before the tree
   halve the spread on estimates but add 255 ps of insertion and stall repair
   worse (-418.1 ps); they are an option, off. The key inputs' hold
-  (-285.9 ps at FF) is the same tree's late leaf. Sign-off's `func` mode
-  times the lockup latches into the banks' `test_scan_in` at 1 GHz through
-  the partition's Liberty (-339.3 ps at TT).
+  (-285.9 ps at FF) is the same tree's late leaf. Sign-off's `func` and
+  `bist` modes no longer time the banks' `test_scan_in` pins (-339.3 ps at TT
+  in `route_5`), with the reason beside the exception; no sign-off run has
+  used the exception yet.
+- The pipeline model's check that lane 0 is never given a rule older than a
+  rule write ahead of it has not been extended to every lane against the
+  rules given to that lane's earlier keys, and the models have not been run
+  on the rule write drain. Protocol models describes the models as they
+  stand.
 - The drop across both levels is measured (`make ir-levels` on
   `pimento_pce_route_5`): at most 1.51% at `u_bank3` on VSS against 2%.
 - `make signoff` has not run from a clean checkout to its end, and no
