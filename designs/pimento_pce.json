@@ -45,8 +45,7 @@
       "+test=latency",
       "+test=bist",
       "+test=unwritten",
-      "+test=positions",
-      "+test=order"
+      "+test=positions"
     ],
     "timescale": "1ns/1ps"
   },

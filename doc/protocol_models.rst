@@ -102,13 +102,26 @@ lane loads its lookup register, and it is applied at the first edge at which
 every key past the lookup register of every lane has its result in the reorder
 buffer. At that edge the cache is cleared and the answer is written.
 
+The commit holds lane 0's lookup register in the same way and is released at
+the first such edge, where the cache is cleared. It moves on to the miss
+register at the next edge, at which the lanes load keys again. The hardware
+clears the cache one edge after the release, in a cycle in which no lane
+compares and no rule returns. In runs with the commit, lane 1 also offers
+other keys of bank 0, which match no rule and so never hit. An other key
+stands for a key that only the commit's new rule matches, because the
+model's rule write replaces the bank's rule with none, as a delete does.
+
 Properties
 ----------
 
 The data checks use marks that the hardware does not have. A rule read from a
 bank is marked old when a rule write to that bank happens before its answer
 reaches the top. A lookup is marked as under an old mapping when its bank was
-selected before a position write was applied.
+selected before a position write was applied. A rule read from a bank, and a
+cache entry made from it, also carries the number of rule writes that the
+bank had made before the read. A result of bank 0 keeps that number in its
+reorder slot, and each lane's results are checked against it in key order as
+they leave.
 
 =====================================  ================  =====================
 Property                               Kind              Models
@@ -128,6 +141,8 @@ no rule read before an answered        invariant         both
 write is cached
 lane 0 is never given a rule older     assertion         both
 than a rule write ahead of it
+no lane is given a rule older than     assertion         pipeline
+one given to its earlier keys
 no request takes its bank and bucket   assertion         both
 under two mappings
 no rule under an old mapping is        invariant         both
@@ -146,8 +161,9 @@ Decisions
 ---------
 
 The models rest on the following decisions. Interface states the first two,
-the fifth and the sixth. The third and fourth are not stated there, and an
-implementation that decides them otherwise is not covered by these runs.
+the fifth, the sixth and the seventh. The third and fourth are not stated
+there, and an implementation that decides them otherwise is not covered by
+these runs.
 
 - A position write waits for every lookup that has passed the lookup stage,
   not only for requests already sent to a bank, and for every lookup register
@@ -171,26 +187,35 @@ implementation that decides them otherwise is not covered by these runs.
   answering bank returns nothing else in that cycle.
 - Lane 0 loads nothing into its lookup register behind any configuration
   packet until that packet's answer is in its write queue.
+- A commit or delete waits in lane 0's lookup register for the drain of a
+  position write, with every lane stopped, and the cache is cleared as it
+  leaves. Without the drain, a lane's key can miss and be granted after the
+  write while a later key of that lane hits the replaced rule in the cache.
+  Without the clear, a key loaded after the drain can still hit it.
 
 Runs and results
 ----------------
 
 ``model/pce_pipeline.m`` as written holds a rule write and a position write in
 one run, with result-port stalls. That run takes past the limit, so
-``make model`` runs the model in three parts. Run by name outside ``make
-model`` (``pipeline_whole``) with two verifier threads, the whole model
-explored 1,946,716 states and fired 5,900,985 rules in 401 seconds with no
-error. The figures below are from one run of ``make model`` with one verifier
-thread (run ``protocol_models_1``), on the model with the bank selected as a
-key loads into L1.
+``make model`` runs the model in three parts, the rule write without
+result-port stalls. Two runs by name lie outside ``make model``. With
+result-port stalls, the rule write alone (``pipeline_writes_stalls``)
+explored 3,373,512 states and fired 9,783,028 rules in 669 seconds with no
+error. The whole model (``pipeline_whole``) explored 9,073,204 states and
+fired 27,492,428 rules in 1,942 seconds with no error. Most of that time is
+its liveness proof, which runs on one thread. The figures below are from one
+run of ``make model`` with two verifier threads and two runs at a time, on the
+model with rule writes drained.
 
 =====================  ==========================  =========  ==========  ======
 Run                    Settings                    States     Rules       s
 =====================  ==========================  =========  ==========  ======
-messages               as written                  3,358,943  17,531,330  170
-pipeline_lookups       no configuration packets    82,302     270,163     25
-pipeline_writes        one rule write              487,836    1,456,031   134
-pipeline_positions     one position write          667,126    2,042,810   196
+messages               as written                  3,358,943  17,531,330  137
+pipeline_lookups       no configuration packets    82,302     270,163     21
+pipeline_writes        one rule write, no          775,606    1,726,858   202
+                       result-port stalls
+pipeline_positions     one position write          667,126    2,042,810   157
 =====================  ==========================  =========  ==========  ======
 
 All four end with no error and prove the liveness property. Each broken
@@ -218,11 +243,19 @@ pipeline_drain_lanes       requests sent to a bank          old mapping is
 pipeline_stop_holds        the stop also holds the lane     deadlock
                            request registers
 pipeline_lane0_free        lane 0 does not wait behind a    lane 0 given a rule
-                           configuration packet             older than its own
-                                                            write
-pipeline_no_invalidate     a rule write's answer does not   no rule read before
-                           clear the cache                  an answered write
-                                                            is cached
+                           configuration packet, and a      older than its own
+                           rule write is sent at once       write
+pipeline_write_free        a rule write is sent at once,    lane given a rule
+                           with no drain and no clear       older than one
+                                                            given to its
+                                                            earlier keys
+pipeline_write_no_clear    a rule write waits for the       lane given a rule
+                           drain, but the cache is not      older than one
+                           cleared as it leaves             given to its
+                                                            earlier keys
+pipeline_no_invalidate     neither the release of a rule    no rule read before
+                           write nor its answer clears the  an answered write
+                           cache                            is cached
 pipeline_wait_bound        a request may be passed by at    request waits for
                            most one grant of the other      more grants than
                            lane, and heads that start       the interface
@@ -240,8 +273,11 @@ What the models leave out
 - Lane 0 looks up and writes bank 0 only. Each run holds at most one rule
   write and one position write. Because lane 0 holds one configuration packet
   in flight at a time, a second one adds only a later repeat.
+- The message model sends a rule write to its bank without the drain, so it
+  checks lane 0 against its own write only. The order of each lane's keys
+  against a rule write is checked in the pipeline model alone.
 - The pipeline runs of ``make model`` never hold a rule write and a position
-  write together, which only the single complete run above did. The message
+  write together, which only the complete run above does. The message
   model has two credits per lane and bank instead of three, because three took
   past five minutes. With two reorder slots per lane, a lane never has more
   than two requests out, so the third credit is never used in either model.
@@ -289,6 +325,17 @@ they miss on the way, with four other rules keeping the cache missing, while
 the commit is granted. After each answer has been taken, keys that only the
 old rule matches must get no match, which fails when an old copy is cached.
 In the third part lane 0 looks up right behind its own commit.
+
+The rule-write counterexamples show why a rule write is drained and why the
+cache is cleared as it leaves. In ``pipeline_write_free`` lane 0 looks up bank
+0 and sends its commit at the next edge, and a lane 1 key of bank 0 loads one
+edge behind the commit. That key finds the cache empty and is granted after
+the commit. Lane 0's lookup, granted before the commit, returns the old rule,
+which is inserted before the commit's answer clears the cache, and lane 1's
+next key hits it. In ``pipeline_write_no_clear`` the old rule is cached when
+the commit is released. Lane 1 then sends an other key, which is granted after
+the commit, and a key of the old rule, which hits the entry in the cycle in
+which the commit's answer clears it.
 
 ``pipeline_wait_bound`` checks the bound of Interface, Requests that meet,
 in its two-lane form, with the order among heads that start waiting together

@@ -39,6 +39,15 @@ const
   -- a rule write's answer invalidates the cache
   ANSWER_INVALIDATES: 1;
 
+  -- what a rule write does before it is sent: bit 0 it waits in lane 0's
+  -- lookup register, with every lane stopped, until the drain of a position
+  -- write is done, bit 1 the cache is cleared as it leaves
+  WRITE_DRAIN: 3;
+
+  -- 1 lets lane 1 also send keys of bank 0 that match no rule, in a run with
+  -- a rule write, the only change that such a key can see
+  OTHER_KEYS: 1;
+
 type
   lane_t: 0..LANES-1;
   bank_t: 0..BANKS-1;
@@ -47,11 +56,15 @@ type
   offer_t: 0..3;
   kind_t: enum { LOOKUP, COMMIT, POSITION };
   slot_state_t: enum { FREE, WAIT, QUEUED, QUEUED_READ, WRITTEN };
+  version_t: 0..COMMITS;
 
   -- old_mapping marks a lookup whose bank was selected before the last
   -- position write, old_data a rule read before a rule write whose answer has
-  -- not reached the top yet, and behind_write a lane 0 lookup accepted after
-  -- a rule write that is not answered yet
+  -- not reached the top yet, behind_write a lane 0 lookup accepted after a
+  -- rule write that is not answered yet, and version the number of rule
+  -- writes to its bank before a rule was read. An other key is a key of bank
+  -- 0 that matches no rule, so it never hits and reads only the state of the
+  -- bank.
   key_t: record
     valid: boolean;
     kind: kind_t;
@@ -59,6 +72,7 @@ type
     slot: slot_t;
     old_mapping: boolean;
     behind_write: boolean;
+    other: boolean;
   end;
 
   stage_t: record
@@ -67,9 +81,18 @@ type
     kind: kind_t;
     slot: slot_t;
     old_mapping: boolean;
+    other: boolean;
     match: boolean;
     old_data: boolean;
+    version: version_t;
     passed: 0..LANES*BUFFER_DEPTH;
+  end;
+
+  -- the version of the rule that a lookup of bank 0, the bank that rule
+  -- writes go to, was given in its slot
+  given_t: record
+    valid: boolean;
+    version: version_t;
   end;
 
   lane_state_t: record
@@ -85,6 +108,8 @@ type
     queue_count: 0..QUEUE_DEPTH;
     reserved: 0..QUEUE_DEPTH;
     out_count: 0..OUT_DEPTH;
+    given: array [slot_t] of given_t;
+    seen: version_t;
   end;
 
   bank_state_t: record
@@ -95,6 +120,7 @@ type
     read: stage_t;
     credit_pulse: array [lane_t] of boolean;
     stored: boolean;
+    writes: version_t;
     write_pending: boolean;
   end;
 
@@ -103,6 +129,7 @@ type
     bank: bank_t;
     old_mapping: boolean;
     old_data: boolean;
+    version: version_t;
   end;
 
   registered_t: record
@@ -120,6 +147,7 @@ var
   commits_left: 0..COMMITS;
   positions_left: 0..POSITION_WRITES;
   write_open: boolean;
+  write_held: boolean;
 
 -- idle values
 
@@ -147,6 +175,12 @@ begin
   h.valid := false;
 end;
 
+procedure clear_given(var g: given_t);
+begin
+  undefine g;
+  g.valid := false;
+end;
+
 procedure to_stage(var r: stage_t; k: key_t; i: lane_t);
 begin
   clear_stage(r);
@@ -156,6 +190,7 @@ begin
   r.slot := k.slot;
   if k.kind = LOOKUP then
     r.old_mapping := k.old_mapping;
+    r.other := k.other;
   end;
 end;
 
@@ -213,6 +248,11 @@ end;
 function hit(b: bank_t): boolean;
 begin
   return exists e: entry_t do cache[e].valid & cache[e].bank = b end;
+end;
+
+function key_hits(k: key_t): boolean;
+begin
+  return !k.other & hit(k.bank);
 end;
 
 function hit_entry(b: bank_t): entry_t;
@@ -319,12 +359,21 @@ end;
 procedure deliver(i: lane_t; s: slot_t);
 begin
   assert lane[i].slots[s] = WAIT "result for a slot that waits for none";
+  assert !lane[i].given[s].valid "slot given two rules";
   assert lane[i].queue_count < QUEUE_DEPTH "write queue overflow";
   assert lane[i].reserved > 0 "result without a write queue entry";
   lane[i].slots[s] := QUEUED;
   lane[i].queue[lane[i].queue_count] := s;
   lane[i].queue_count := lane[i].queue_count + 1;
   lane[i].reserved := lane[i].reserved - 1;
+end;
+
+procedure give(i: lane_t; s: slot_t; b: bank_t; v: version_t);
+begin
+  if b = 0 & COMMITS > 0 then
+    lane[i].given[s].valid := true;
+    lane[i].given[s].version := v;
+  end;
 end;
 
 -- position write
@@ -354,12 +403,17 @@ begin
          ((DRAIN & 4) = 0 | lookups_empty());
 end;
 
-function stopped(): boolean;
+function position_stopped(): boolean;
 begin
   if lane[0].lookup.valid then
     return lane[0].lookup.kind = POSITION;
   end;
   return false;
+end;
+
+function stopped(): boolean;
+begin
+  return position_stopped() | write_held;
 end;
 
 function quiescent(): boolean;
@@ -380,8 +434,9 @@ begin
   if !lane[i].lookup.valid then return true; end;
   k := lane[i].lookup;
   if k.kind = POSITION then return drained(); end;
+  if k.kind = COMMIT & write_held then return false; end;
   if k.kind = LOOKUP then
-    if hit(k.bank) then return true; end;
+    if key_hits(k) then return true; end;
   end;
   if !lane[i].miss.valid then return true; end;
   return lane[i].credits[lane[i].miss.bank] > 0 & (STOP_HOLDS_REQUESTS = 0 | !stopped());
@@ -395,15 +450,16 @@ begin
 end;
 
 -- parser: lane 0 offers 0 nothing, 1 a lookup to bank 0, 2 a commit to
--- bank 0 or 3 a position write; lane 1 offers 0 nothing or 1 and 2 a lookup to
--- bank 0 and 1. The input FIFO is not modelled, so a key can reach the lookup
--- register in every cycle in which that register can take it.
+-- bank 0 or 3 a position write; lane 1 offers 0 nothing, 1 and 2 a lookup to
+-- bank 0 and 1, or 3 an other key of bank 0. The input FIFO is not modelled,
+-- so a key can reach the lookup register in every cycle in which that
+-- register can take it.
 
 function offer_allowed(i: lane_t; offer: offer_t): boolean;
 begin
   if offer = 0 then return true; end;
   if !loadable(i) then return false; end;
-  if i != 0 then return offer <= 2; end;
+  if i != 0 then return offer <= 2 | (OTHER_KEYS = 1 & COMMITS > 0); end;
   if offer = 2 then return commits_left > 0; end;
   if offer = 3 then return positions_left > 0; end;
   return true;
@@ -416,7 +472,8 @@ begin
   k.valid := true;
   if i != 0 | offer = 1 then
     k.kind := LOOKUP;
-    k.bank := (i = 0) ? 0 : offer - 1;
+    k.bank := (i = 0 | offer = 3) ? 0 : offer - 1;
+    k.other := offer = 3;
     k.old_mapping := false;
     k.behind_write := i = 0 & write_open;
   elsif offer = 2 then
@@ -424,6 +481,7 @@ begin
     k.bank := 0;
     commits_left := commits_left - 1;
     write_open := true;
+    write_held := (WRITE_DRAIN & 1) = 1;
   else
     k.kind := POSITION;
     positions_left := positions_left - 1;
@@ -464,6 +522,8 @@ begin
     lane[i].queue_count := 0;
     lane[i].reserved := 0;
     lane[i].out_count := 0;
+    for s: slot_t do clear_given(lane[i].given[s]); end;
+    lane[i].seen := 0;
   end;
   for b: bank_t do
     for w := 0 to LANES*BUFFER_DEPTH-1 do clear_stage(bank[b].waiting[w]); end;
@@ -473,6 +533,7 @@ begin
     clear_stage(bank[b].read);
     for i: lane_t do bank[b].credit_pulse[i] := false; end;
     bank[b].stored := true;
+    bank[b].writes := 0;
     bank[b].write_pending := false;
     clear_stage(returned[b]);
   end;
@@ -484,9 +545,10 @@ begin
   commits_left := COMMITS;
   positions_left := POSITION_WRITES;
   write_open := false;
+  write_held := false;
 end;
 
-ruleset offer0: offer_t; offer1: 0..2; ready: boolean; tie: lane_t do
+ruleset offer0: offer_t; offer1: offer_t; ready: boolean; tie: lane_t do
 rule "clock"
   offer_allowed(0, offer0) & offer_allowed(1, offer1) & ready_matters(ready) &
   (tie = 0 | tie_matters())
@@ -498,6 +560,8 @@ var
   s: slot_t;
   i: lane_t;
   apply: boolean;
+  release: boolean;
+  held: boolean;
   invalidating: boolean;
   stop: boolean;
   pulse: array [bank_t] of array [lane_t] of boolean;
@@ -510,7 +574,9 @@ var
 begin
   -- decisions taken from the registers before the edge
   stop := stopped();
-  apply := stop & drained();
+  apply := position_stopped() & drained();
+  held := write_held;
+  release := held & drained();
   for b: bank_t do
     for j: lane_t do pulse[b][j] := bank[b].credit_pulse[j]; end;
   end;
@@ -548,6 +614,12 @@ begin
 
     if taken then
       s := lane[j].head;
+      if lane[j].given[s].valid then
+        assert lane[j].given[s].version >= lane[j].seen
+          "lane given a rule older than one given to its earlier keys";
+        lane[j].seen := lane[j].given[s].version;
+        clear_given(lane[j].given[s]);
+      end;
       if lane[j].slots[s] = QUEUED then
         lane[j].slots[s] := QUEUED_READ;
       else
@@ -567,21 +639,24 @@ begin
     if lane[j].lookup.valid then
       k := lane[j].lookup;
       if k.kind = LOOKUP then
-        if hit(k.bank) then
+        if key_hits(k) then
           e := hit_entry(k.bank);
           -- every entry is older than a rule write that is still open
           assert !(k.behind_write & write_open) "lane 0 given a rule older than its own write";
           hit_now[j] := e;
           deliver(j, k.slot);
+          give(j, k.slot, k.bank, cache[e].version);
           clear_key(lane[j].lookup);
         end;
       end;
     end;
   end;
 
-  -- configuration answers and an applied position write clear the entries
-  -- held before this edge
-  invalidating := apply;
+  -- configuration answers, an applied position write and a released rule
+  -- write clear the entries held before this edge. The hardware clears the
+  -- cache one edge after the release, and no lookup or return falls between.
+  invalidating := apply | (release & (WRITE_DRAIN & 2) = 2);
+  if release then write_held := false; end;
   for b: bank_t do
     if returned[b].valid then
       if returned[b].kind = COMMIT then
@@ -643,8 +718,12 @@ begin
         cache[target[b]].bank := b;
         cache[target[b]].old_mapping := returned[b].old_mapping;
         cache[target[b]].old_data := returned[b].old_data;
+        cache[target[b]].version := returned[b].version;
       end;
       deliver(returned[b].lane, returned[b].slot);
+      if returned[b].kind = LOOKUP then
+        give(returned[b].lane, returned[b].slot, b, returned[b].version);
+      end;
     end;
   end;
 
@@ -675,11 +754,13 @@ begin
     r := bank[b].granted;
     if r.valid then
       if r.kind = LOOKUP then
-        r.match := bank[b].stored;
+        r.match := bank[b].stored & !r.other;
         r.old_data := false;
+        r.version := bank[b].writes;
       else
         mark_old_data(b);
         bank[b].stored := !bank[b].stored;
+        bank[b].writes := bank[b].writes + 1;
         bank[b].write_pending := true;
       end;
     end;
@@ -741,11 +822,12 @@ begin
   end;
 
   -- lookup register to miss register, the bucket index selected with the
-  -- positions before this edge and the bank with those before the key loaded
+  -- positions before this edge and the bank with those before the key loaded.
+  -- A held rule write stays.
   for j: lane_t do
     if lane[j].lookup.valid & !lane[j].miss.valid then
       k := lane[j].lookup;
-      if k.kind != POSITION then
+      if k.kind != POSITION & !(k.kind = COMMIT & held) then
         if k.kind = LOOKUP then
           assert !k.old_mapping "bank and bucket selected under two mappings";
         end;

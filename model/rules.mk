@@ -27,7 +27,7 @@ model_constants_pipeline_lookups := COMMITS=0 POSITION_WRITES=0
 model_expect_pipeline_lookups :=
 
 model_source_pipeline_writes := pce_pipeline
-model_constants_pipeline_writes := POSITION_WRITES=0
+model_constants_pipeline_writes := POSITION_WRITES=0 PORT_STALLS=0
 model_expect_pipeline_writes :=
 
 model_source_pipeline_positions := pce_pipeline
@@ -55,27 +55,40 @@ model_constants_pipeline_stop_holds := COMMITS=0 STOP_HOLDS_REQUESTS=1
 model_expect_pipeline_stop_holds := deadlock
 
 model_source_pipeline_lane0_free := pce_pipeline
-model_constants_pipeline_lane0_free := POSITION_WRITES=0 LANE0_WAIT=0
+model_constants_pipeline_lane0_free := POSITION_WRITES=0 LANE0_WAIT=0 WRITE_DRAIN=0
 model_expect_pipeline_lane0_free := lane 0 given a rule older than its own write
 
+model_source_pipeline_write_free := pce_pipeline
+model_constants_pipeline_write_free := POSITION_WRITES=0 WRITE_DRAIN=0
+model_expect_pipeline_write_free := lane given a rule older than one given to its earlier keys
+
+model_source_pipeline_write_no_clear := pce_pipeline
+model_constants_pipeline_write_no_clear := POSITION_WRITES=0 WRITE_DRAIN=1
+model_expect_pipeline_write_no_clear := lane given a rule older than one given to its earlier keys
+
 model_source_pipeline_no_invalidate := pce_pipeline
-model_constants_pipeline_no_invalidate := POSITION_WRITES=0 ANSWER_INVALIDATES=0
+model_constants_pipeline_no_invalidate := POSITION_WRITES=0 WRITE_DRAIN=1 ANSWER_INVALIDATES=0
 model_expect_pipeline_no_invalidate := no rule read before an answered write is cached
 
 model_source_pipeline_wait_bound := pce_pipeline
 model_constants_pipeline_wait_bound := COMMITS=0 POSITION_WRITES=0 WAIT_GRANTS=1
 model_expect_pipeline_wait_bound := request waits for more grants than the interface allows
 
-# the pipeline model as written, past the time limit of make model, run by name:
-# make build/model/pipeline_whole.result MODEL_SECONDS=900
+# the pipeline model as written, and its rule write with result-port stalls,
+# past the time limit of make model, run by name:
+# make build/model/pipeline_whole.result MODEL_SECONDS=2400
 model_source_pipeline_whole := pce_pipeline
 model_constants_pipeline_whole :=
 model_expect_pipeline_whole :=
 
+model_source_pipeline_writes_stalls := pce_pipeline
+model_constants_pipeline_writes_stalls := POSITION_WRITES=0
+model_expect_pipeline_writes_stalls :=
+
 MODEL_RUNS := messages pipeline_lookups pipeline_writes pipeline_positions \
   messages_drain_issued messages_drain_lanes pipeline_drain_issued \
   pipeline_drain_lookups pipeline_drain_mixed pipeline_drain_lanes pipeline_stop_holds \
-  pipeline_lane0_free \
+  pipeline_lane0_free pipeline_write_free pipeline_write_no_clear \
   pipeline_no_invalidate pipeline_wait_bound
 
 model: $(MODEL_RUNS:%=$(MODEL_DIR)/%.result)

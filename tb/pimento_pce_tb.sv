@@ -2833,7 +2833,10 @@ module pimento_pce_tb;
       "workload": run_workload();
       "peak": run_peak();
       "bank": run_bank();
-      "config": run_config();
+      "config": begin
+        run_config();
+        run_order();
+      end
       "reset": run_reset();
       "backpressure": run_backpressure();
       "finish": run_finish();
@@ -2841,7 +2844,6 @@ module pimento_pce_tb;
       "bist": run_bist();
       "unwritten": run_unwritten();
       "positions": run_positions();
-      "order": run_order();
       default: env.fail($sformatf("unknown run '%s'", env.test_name));
     endcase
     if (env.breaking("watchdog")) begin

@@ -82,9 +82,9 @@ and documents, none of which CI runs.
 | area | state |
 |---|---|
 | specification, interface, review table | written (`doc/`), with the scan and BIST maps; the review table holds the floorplan change's findings FR-1 to FR-4, the rule cache review's RC-1 and the bucket index review's BI-1 to BI-5 |
-| protocol models | all runs pass and the ten broken variants fail as expected, on the pipeline with the bank selected as a key loads into L1 (run `protocol_models_1`) |
+| protocol models | with the rule write drain and every lane's results checked against its earlier keys' rules, the four main runs and `pipeline_whole` end with no error and the twelve broken variants stop with their errors (`make model`; Protocol models gives the states and times) |
 | RTL | complete at `WAYS` = 4; changed after the freeze at the top only (see RTL freeze) |
-| bench | 13 runs pass in Verilator, among them `order` (a lane never given a rule write's old rule after its new one) and the lanes' one configuration packet a cycle in `peak`; coverage and mutants pass at both levels in CI; the top's three surviving mutants are the listed ones of `bench_mutants_1` |
+| bench | 12 runs pass in Verilator, with a check in each that no lane is given a rule write's old rule after its new one, the quiet-bank and busy-bank rule write cases in `config`, and the lanes' one configuration packet a cycle in `peak`; coverage and mutants pass at both levels in CI; the top's three surviving mutants are the listed ones of `bench_mutants_1` |
 | `pce_bank` | SIGNOFF PASS from an empty build folder with its M6 bands (run `pce_bank_route_8`, flow of 33aec0c), and before them (run `pce_bank_route_7`, 4142af5) |
 | `pimento_pce` | routed with its global route's overflow (4,931) and detailed routing bounded to two passes (32,996 violations); sign-off fails in slack, routing, drc, lvs, clocks, electrical and the RTL comparison, and gatesim, size and equiv did not run for a missing netlist in the run's folder (run `pimento_pce_route_5`) |
 | netlist checks | not run on `pimento_pce_route_5`; on the routed netlists of `pce_bank_route_8` and `pimento_pce_route_4`: scan shift through every chain, four-state reset, BIST, the sweep of a planted fault in each of the 52 macros and the macro paths pass (run `netlist_checks_5`) |
@@ -111,11 +111,6 @@ Open, with their figures and causes:
   `bist` modes no longer time the banks' `test_scan_in` pins (-339.3 ps at TT
   in `route_5`), with the reason beside the exception; no sign-off run has
   used the exception yet.
-- The pipeline model's check that lane 0 is never given a rule older than a
-  rule write ahead of it has not been extended to every lane against the
-  rules given to that lane's earlier keys, and the models have not been run
-  on the rule write drain. Protocol models describes the models as they
-  stand.
 - The drop across both levels is measured (`make ir-levels` on
   `pimento_pce_route_5`): at most 1.51% at `u_bank3` on VSS against 2%.
 - `make signoff` has not run from a clean checkout to its end, and no
