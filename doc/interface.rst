@@ -266,7 +266,9 @@ other   none              error result, word 2
 
 Opcodes 1 to 7 are carried to the bank in the bank field as ordinary requests,
 staged in that way's write data registers and answered by the bank through the
-return path. Staged halves stay until a later staging packet or a delete of
+return path. A commit or delete first waits in lane 0's lookup register, with
+every lane stopped, until each lookup past the lookup stage has its result (see
+Rule cache). Staged halves stay until a later staging packet or a delete of
 that way overwrites them, so a commit writes whatever was staged last for that
 way. A delete loads the way's staged value and mask with the never-matching
 entry and writes it, and reset loads them with the same entry. A commit or

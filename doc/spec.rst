@@ -47,9 +47,10 @@ two to four lanes miss into one bank        at least 1,000
 ==========================================  ==============================
 
 Configuration packets travel in lane 0's key stream and are answered on its
-result port. Rule writes reach a bank as ordinary requests, so each bank
-orders lookups and writes by grant (see Interface, Configuration packets and
-Requests that meet). The ordering rules of the cache, the rule writes and the
+result port. A rule write is sent to its bank only after the lanes have
+drained, and the rule cache is cleared as it leaves, so each lane's keys see
+it in key order (see Interface, Configuration packets and Requests that
+meet). The ordering rules of the cache, the rule writes and the
 bank returns are model-checked, as described in Protocol models.
 
 Pipeline
@@ -196,7 +197,8 @@ Units
      - 1
      - Lane 0 decode of opcodes 8 to 10, the bucket positions of every bank
        and the two bank-select positions, register reads, answers, and the
-       drain that precedes a position write. The drain also waits for every
+       drain that precedes a position write, a commit or a delete. The drain
+       also waits for every
        lane's lookup register to empty, because that register holds a target
        bank selected with the positions in force when the key loaded.
    * - ``pce_answer_slice``
