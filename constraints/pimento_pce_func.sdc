@@ -15,5 +15,8 @@ source constraints/pimento_pce_ports.sdc
 # pin feeds the SI pin of its chain's first flop (chain trace of the netlist checks), and an SDFH
 # flop loads SI only with test_scan_enable high, which the trace proves is the flop's SE and which
 # is held low in this mode. A path from the pin to any other input would be timed by the
-# partition's own sign-off of this mode, which gives the pin an input delay.
-set_false_path -to [get_pins {u_bank*/test_scan_in[*]}]
+# partition's own sign-off of this mode, which gives the pin an input delay. The chains and their
+# lockup latches are stitched after global placement, so a netlist without them has no such path.
+if {[llength [get_cells -quiet scan_lockup_*]]} {
+  set_false_path -to [get_pins {u_bank*/test_scan_in[*]}]
+}
