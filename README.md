@@ -33,11 +33,8 @@ those of `pimento_pce_route_5`. `pimento_pce` is routed
 but not signed off, and every miss of the top is listed in
 `signoff/pending`. The figures below name the run that made them (rows of
 `runs/runs.csv`; bench, coverage and mutant figures are CI's). CI passed on
-commit cbdc592 in a fresh clone in 21.5 min (1,290 s), with the top's tree
-stage and global route running beside it, against an aim of 20 min (16.2 min
-on the scripts of 420122c beside the top's tree stage alone); the commits
-after it change the top's global route script, its configuration's comments
-and documents, none of which CI runs.
+commit 45d173d in a fresh clone in 17.2 min (1,029 s), against an aim of
+20 min; the commits after it change only documents.
 
 - `pce_bank` (run `pce_bank_route_8`): SIGNOFF PASS, 28 checks passing with
   `--record`, and 29 when it was run again from the project's root on the
@@ -109,8 +106,11 @@ Open, with their figures and causes:
   worse (-418.1 ps); they are an option, off. The key inputs' hold
   (-285.9 ps at FF) is the same tree's late leaf. Sign-off's `func` and
   `bist` modes no longer time the banks' `test_scan_in` pins (-339.3 ps at TT
-  in `route_5`), with the reason beside the exception; no sign-off run has
-  used the exception yet.
+  in `route_5`), with the reason beside the exception; no full sign-off run
+  has used the exception yet. An early sign-off run on `route_6`'s final
+  database finds the exception matching its paths, and fails `constrained`
+  on one endpoint, `u_bank0/test_scan_in[3]`, unconstrained in `shift` and
+  `bist`; its cause has not been looked into.
 - The drop across both levels is measured (`make ir-levels` on
   `pimento_pce_route_5`): at most 1.51% at `u_bank3` on VSS against 2%.
 - `make signoff` has not run from a clean checkout to its end, and no
