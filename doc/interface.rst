@@ -145,7 +145,9 @@ and ``key_data`` as edge 0, and with its result taken at once, ``res_valid`` of
 that key's result rises after edge 5 for a cache hit and after edge 11 for a
 miss that meets no other request at its bank. A register read and every refused
 packet are answered by the top, after edge 5 like a hit. A position write is
-answered after edge 6 at the earliest, once its wait has ended. Of a miss's 11
+answered after edge 6 at the earliest, once its wait has ended. A commit or
+delete is answered after edge 12 at the earliest, because it spends at least one
+cycle in lane 0's lookup register for its drain. Of a miss's 11
 cycles, four run from the request registers (edge 4) to the top's return
 register (edge 8). The first ``key_credit`` pulse for a key is driven from edge
 2, when the key leaves the input FIFO for the lookup stage, when that stage is

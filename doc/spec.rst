@@ -139,9 +139,9 @@ request at its bank and a result port that takes its result at once.
 A hit's word enters the write queue at edge 3 and its ``res_valid`` rises
 after edge 5. A configuration packet on lanes 1 to 3 is answered with an error
 result on the same schedule as a hit. On lane 0, opcodes 1 to 7 go through
-L3 like a miss, to the bank named in the packet and with the packet's bucket
-as the index. Opcodes 8 to 10 are handled in the top (see Interface,
-Configuration packets).
+L3 like a miss, a commit or delete one cycle later, after its drain. They go
+to the bank named in the packet, with the packet's bucket as the index.
+Opcodes 8 to 10 are handled in the top (see Interface, Configuration packets).
 
 A request that the lane issues always finds room in its bank, because each
 credit stands for one buffer entry. A miss therefore waits in L2 only while the
