@@ -47,7 +47,10 @@ floorplan-test:
 clean:
 	rm -rf $(BUILD)/*
 
-.PHONY: signoff ir-levels
+.PHONY: signoff ir-levels scan-timing
+
+# scan shift hops of both levels, which sign-off's shift mode leaves untimed behind clock gates
+scan-timing: bank-scan-timing top-scan-timing
 
 # static drop across both levels, from the two sign-off runs
 ir-levels:
@@ -65,5 +68,5 @@ signoff:
 	$(MAKE) --no-print-directory -j1 top-synth top-floorplan top-place top-place-repair top-cts top-route top-final top-clocks top-abstract || status=1; \
 	$(MAKE) --no-print-directory -j1 top-check || status=1; \
 	$(SIGNOFF) run signoff/pimento_pce.toml -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory -k flat-timing layout-figures ir-levels netlist-checks views || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing scan-timing layout-figures ir-levels netlist-checks views || status=1; \
 	exit $$status

@@ -20,3 +20,17 @@ proc asap7_liberty {corner} {
   }
   return $liberty
 }
+
+# reads the corner's files, and the caller's fail ends the run on a corner or file it lacks
+proc read_asap7_liberty {corner} {
+  set liberty [asap7_liberty $corner]
+  if {![llength $liberty]} {
+    fail "no corner $corner"
+  }
+  foreach file $liberty {
+    if {![file readable $file]} {
+      fail "liberty $file can't be read"
+    }
+    read_liberty $file
+  }
+}

@@ -42,16 +42,7 @@ if {$parasitics eq "spef"} {
 # liberty
 suppress_msg 1212
 source [file join [file dirname [info script]] asap7_liberty.tcl]
-set liberty [asap7_liberty $corner]
-if {![llength $liberty]} {
-  fail "no corner $corner"
-}
-foreach file $liberty {
-  if {![file readable $file]} {
-    fail "liberty $file can't be read"
-  }
-  read_liberty $file
-}
+read_asap7_liberty $corner
 
 # netlists
 read_verilog $bank_netlist

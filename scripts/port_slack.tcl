@@ -1,12 +1,17 @@
-# Worst slack of the partition's paths that start or end at each group of its ports, in one mode
-# at one corner: setup at slow, hold at fast.
+# Worst slack of a level's paths that start or end at each group of its ports, in one mode at one
+# corner: setup at slow, hold at fast.
 set corner $::env(PORT_CORNER)
 set mode $::env(PORT_MODE)
+set design [expr {[info exists ::env(PORT_DESIGN)] ? $::env(PORT_DESIGN) : "pce_bank"}]
 set check [expr {$corner eq "slow" ? "max" : "min"}]
 
 proc fail {message} {
   puts "port_slack: FAIL $::corner $::mode: $message"
   exit 1
+}
+
+if {$design ni {pce_bank pimento_pce}} {
+  fail "no design $design"
 }
 
 foreach name {PORT_NETLIST PORT_SPEF} {
@@ -18,39 +23,49 @@ foreach name {PORT_NETLIST PORT_SPEF} {
 # liberty
 suppress_msg 1212
 source [file join [file dirname [info script]] asap7_liberty.tcl]
-set liberty [asap7_liberty $corner]
-if {![llength $liberty]} {
-  fail "no corner $corner"
-}
-foreach file $liberty {
-  if {![file readable $file]} {
-    fail "liberty $file can't be read"
+read_asap7_liberty $corner
+
+# the partition's timing view at this corner, for the top
+if {$design eq "pimento_pce"} {
+  if {![info exists ::env(PORT_BLOCK_LIBERTY)] || ![file readable $::env(PORT_BLOCK_LIBERTY)]} {
+    fail "PORT_BLOCK_LIBERTY can't be read"
   }
-  read_liberty $file
+  read_liberty $::env(PORT_BLOCK_LIBERTY)
 }
 
 read_verilog $::env(PORT_NETLIST)
-if {![file readable constraints/pce_bank_$mode.sdc]} {
+if {![file readable constraints/${design}_$mode.sdc]} {
   fail "no constraints for mode $mode; run from the project's root"
 }
-if {![link_design pce_bank]} {
-  fail "pce_bank did not link"
+if {![link_design $design]} {
+  fail "$design did not link"
 }
 read_spef $::env(PORT_SPEF)
 
-set groups {
-  request {from {req_valid* req_key* req_index* req_slot*}}
-  reset {from rst_n}
-  return {to ret_*}
-  credit {to req_credit*}
-  bist_start {from test_bist_start}
-  bist_result {to {test_bist_done test_bist_fail*}}
-}
+set groups [dict get {
+  pce_bank {
+    request {from {req_valid* req_key* req_index* req_slot*}}
+    reset {from rst_n}
+    return {to ret_*}
+    credit {to req_credit*}
+    bist_start {from test_bist_start}
+    bist_result {to {test_bist_done test_bist_fail*}}
+  }
+  pimento_pce {
+    reset {from rst_n}
+    key {from {key_valid* key_data*}}
+    credit {to key_credit*}
+    result {to {res_valid* res_data*}}
+    ready {from res_ready*}
+    test_in {from {test_mode test_scan_enable test_bist_mode test_bist_start test_scan_in*}}
+    test_out {to {test_scan_out* test_bist_done test_bist_fail*}}
+  }
+} $design]
 
 # The port delays count from the registers' mean clock arrival, which the constraints measure as
 # they are read, so the clock is marked as built before they are.
 set ::clock_tree_built 1
-read_sdc constraints/pce_bank_$mode.sdc
+read_sdc constraints/${design}_$mode.sdc
 
 foreach {group spec} $groups {
   lassign $spec direction patterns

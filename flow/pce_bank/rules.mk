@@ -92,3 +92,18 @@ bank-port-slack:
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_CORNER=$(word 1,$(subst :, ,$(run))) PORT_MODE=$(word 2,$(subst :, ,$(run))) \
 	  PORT_NETLIST=$(BANK_SIGNOFF)/layout/final.v PORT_SPEF=$(BANK_SIGNOFF)/parasitics/$(word 3,$(subst :, ,$(run))).spef \
 	  sta -no_init -exit scripts/port_slack.tcl &&) true
+
+# scan shift hops of the partition with the clock gates' SE pins left free, at SS and FF
+# (scripts/scan_timing.tcl), from its sign-off netlist and SPEF
+.PHONY: bank-scan-timing
+bank-scan-timing:
+	@mkdir -p $(abspath $(BUILD))/scan_timing; status=0; \
+	for run in slow:SS fast:FF; do \
+	  corner=$${run%:*}; log=$(abspath $(BUILD))/scan_timing/pce_bank_$$corner.log; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SCAN_DESIGN=pce_bank SCAN_CORNER=$$corner \
+	  SCAN_NETLIST=$(BANK_SIGNOFF)/layout/final.v SCAN_SPEF=$(BANK_SIGNOFF)/parasitics/$${run#*:}.spef \
+	  SCAN_OUT=$(abspath $(BUILD))/scan_timing sta -no_init -exit scripts/scan_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -q '^scan_timing: PASS' $$log || status=1; \
+	  grep '^scan_timing' $$log || { echo "scan_timing: FAIL pce_bank $$corner: no result in $$log"; status=1; }; \
+	done; \
+	exit $$status

@@ -123,3 +123,31 @@ top-clean:
 top-cts-trial:
 	$(TOP_RUN)/pimento_pce/cts_trial.tcl RUN_LOG_NAME_STEM=4_trial_$(TRIAL) PCE_CTS_TRIAL=$(TRIAL) \
 		$(if $(TRIAL_BANDS),PCE_CTS_BANDS=$(TRIAL_BANDS)) $(if $(TRIAL_ARGS),PCE_CTS_TRIAL_ARGS='$(TRIAL_ARGS)')
+
+# worst slack at each group of the top's ports from its sign-off netlist and SPEF, with the
+# partition's timing view of the same corner, one session for each mode and corner (Integration
+# notes, Ports and budgets)
+TOP_SIGNOFF = $(abspath $(BUILD))/signoff/pimento_pce
+.PHONY: top-port-slack
+top-port-slack:
+	$(foreach run,slow:func:SS slow:bist:SS fast:func:FF fast:shift:FF fast:bist:FF,\
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PORT_DESIGN=pimento_pce \
+	  PORT_CORNER=$(word 1,$(subst :, ,$(run))) PORT_MODE=$(word 2,$(subst :, ,$(run))) \
+	  PORT_BLOCK_LIBERTY=$(TOP_BANK_ABSTRACT)/pce_bank_$(word 1,$(subst :, ,$(run))).lib \
+	  PORT_NETLIST=$(TOP_SIGNOFF)/layout/final.v PORT_SPEF=$(TOP_SIGNOFF)/parasitics/$(word 3,$(subst :, ,$(run))).spef \
+	  sta -no_init -exit scripts/port_slack.tcl &&) true
+
+# scan shift hops of the top with the clock gates' SE pins left free, at SS and FF, with the
+# partition's timing view of the same corner (scripts/scan_timing.tcl)
+.PHONY: top-scan-timing
+top-scan-timing:
+	@mkdir -p $(abspath $(BUILD))/scan_timing; status=0; \
+	for run in slow:SS fast:FF; do \
+	  corner=$${run%:*}; log=$(abspath $(BUILD))/scan_timing/pimento_pce_$$corner.log; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SCAN_DESIGN=pimento_pce SCAN_CORNER=$$corner SCAN_BLOCK_LIBERTY=$(TOP_BANK_ABSTRACT)/pce_bank_$$corner.lib \
+	  SCAN_NETLIST=$(TOP_SIGNOFF)/layout/final.v SCAN_SPEF=$(TOP_SIGNOFF)/parasitics/$${run#*:}.spef \
+	  SCAN_OUT=$(abspath $(BUILD))/scan_timing sta -no_init -exit scripts/scan_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -q '^scan_timing: PASS' $$log || status=1; \
+	  grep '^scan_timing' $$log || { echo "scan_timing: FAIL pimento_pce $$corner: no result in $$log"; status=1; }; \
+	done; \
+	exit $$status
