@@ -9,10 +9,8 @@ at the ports are specified in Interface.
 
 The partition is signed off (run ``pce_bank_route_8``). The top is not. Its
 latest layout, run ``pimento_pce_route_6``, is routed on the current RTL with
-violations left and has not been through sign-off, so the top's figures here
-are those of ``pimento_pce_route_5``, and the table of Ports and budgets
-still gives those of ``pimento_pce_route_2``. Every figure names the run that
-made it.
+violations left, and its sign-off fails; the top's figures here are that
+run's. Every figure names the run that made it.
 
 Views
 -----
@@ -97,10 +95,11 @@ Ports and budgets
 
 Budgets count from the mean clock arrival at the block's registers, with a
 ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output. They hold
-in every mode. Measured figures are the worst slack of sign-off's endpoints
-whose path starts (inputs) or ends (outputs) at the ports, setup at SS in
-``func`` and ``bist`` and hold at FF in every mode, from the sign-off run of
-``pimento_pce_route_2``, whose outline and RTL differ from the current ones.
+in every mode. Measured figures are the worst slack of the paths that start
+(inputs) or end (outputs) at the ports, setup at SS in ``func`` and ``bist``
+and hold at FF in every mode, from ``make top-port-slack`` on the sign-off
+netlist and SPEF of ``pimento_pce_route_6`` with the partition's timing view
+of the same corner.
 
 .. list-table::
    :header-rows: 1
@@ -121,50 +120,53 @@ whose path starts (inputs) or ends (outputs) at the ports, setup at SS in
    * - ``rst_n``
      - west, M4
      - at most 1,000 to the synchronizer, no hold check
-     - +950.0
+     - +946.3
      -
      - middle of the edge
    * - ``key_valid``, ``key_data``
      - west, M4
      - 650 input delay
-     - -66.2
-     - -104.7
+     - +7.1
+     - -192.0
      - each lane beside its FIFO
    * - ``key_credit``
      - west, M4
      - 650 output delay
-     - +6.4
-     - +74.5
+     - -251.9
+     - +151.3
      - from a register
    * - ``res_valid``, ``res_data``
      - east, M4
      - 450 output delay
-     - -286.9
-     - +124.2
+     - -153.3
+     - +11.1
      - from registers
    * - ``res_ready``
      - east, M4
      - 450 input delay
-     - -128.0
-     - not reported
+     - -58.6
+     - -102.6
      - reaches only registers
    * - ``test_*`` inputs
      - south, M5
      - 500 input delay
-     - +65.7
-     - +1.6
-     -
+     - -171.3
+     - -225.4
+     - setup worst into a scan flop's ``SI``, hold at ``test_bist_start``
    * - ``test_*`` outputs
      - south, M5
      - 500 output delay
-     - -132.0
-     - +59.3
-     - worst at ``test_bist_fail[51]`` in ``bist``
+     - -71.3
+     - +85.3
+     - from registers
 
-No endpoint's worst hold path starts at ``res_ready`` in sign-off's reports,
-so it has no hold figure. The key inputs miss hold because the top's tree
-clocks the key input registers later than the mean arrival, and the results
-miss setup from the output stage's select registers.
+The key inputs miss hold because the top's tree clocks the key input
+registers later than the mean arrival, and ``test_bist_start`` for the same
+reason at ``u_bist/start_q``. ``key_credit`` and the results miss setup from
+their registers, which the tree clocks late as well (``credit_pulse`` of each
+lane and the output stage's ``select``). Sign-off's ``func`` and ``bist``
+modes time ``test_scan_in`` into the scan flops' ``SI`` pins at 1 GHz, which
+gives the test inputs' setup figure.
 
 The parser sits across the pipeline channel, so the key link gives it most of
 the cycle. Each lane has eight credits, and the loop of a parser that
@@ -186,7 +188,7 @@ Clocking).
 The block balances its own tree, the banks included, and its timing views carry
 its insertion delay. The port budgets count from the block's registers, so the
 chip's tree must reach the block's ``clk`` pin early by that delay. In
-``pimento_pce_route_5`` the registers' mean clock arrival is 728.1 ps after the
+``pimento_pce_route_6`` the registers' mean clock arrival is 773.6 ps after the
 pin at SS (``make top-clocks``).
 
 Reset
@@ -237,14 +239,14 @@ these.
      - Value
      - Run
    * - power in the testbench's workload run, TT
-     - 391.9 mW with each bank at 82.23 mW, 560 mA a rail
-     - ``pimento_pce_route_5``, sign-off
+     - 391.5 mW with each bank at 82.14 mW, 559 mA a rail
+     - ``pimento_pce_route_6``, sign-off
    * - top, sign-off's drop check
-     - 1.38% at worst against 1.5%
-     - ``pimento_pce_route_5``
+     - 1.41% at worst against 1.5%
+     - ``pimento_pce_route_6``
    * - both levels at each bank's pins (``make ir-levels``)
      - at most 1.51% (VSS at ``u_bank3``) against 2%
-     - ``pimento_pce_route_5`` with ``pce_bank_route_8``
+     - ``pimento_pce_route_6`` with ``pce_bank_route_8``
    * - inside the partition, sign-off
      - 0.21% VDD, 0.29% VSS against 0.5%
      - ``pce_bank_route_8``
@@ -254,7 +256,7 @@ Floorplan and routing
 
 The outline and the places of the banks are given in Specification,
 Floorplan. The die measures 328.37 x 502.47 um (run
-``pimento_pce_route_5``).
+``pimento_pce_route_6``).
 
 Keys, ``clk`` and ``rst_n`` are on the west edge on M4, each lane's keys
 beside its FIFO with lane 0 at the north end and ``clk`` and ``rst_n`` at the
@@ -278,7 +280,7 @@ Inside ``pce_bank`` the figures are the worst slack of the paths that start
 or end at the ports, setup at SS in ``func`` and ``bist``
 and hold at FF in every mode, from ``make bank-port-slack`` on the sign-off
 netlist and SPEF of ``pce_bank_route_8``. The flat figures come from
-``make flat-timing`` on the top of ``pimento_pce_route_5`` with four copies
+``make flat-timing`` on the top of ``pimento_pce_route_6`` with four copies
 of the partition of ``pce_bank_route_8``. Flat timing reports these two paths
 by name and no other port of the partition.
 
@@ -295,7 +297,7 @@ by name and no other port of the partition.
      - 350 input delay
      - +17.0
      - +21.8
-     - DR-1, setup -90.4 at SS in ``func`` and ``bist``, hold -34.7 at FF
+     - DR-1, setup -164.5 at SS in ``func`` and ``bist``, hold -179.3 at FF
    * - ``rst_n``
      - 350 input delay
      - +74.4
@@ -305,7 +307,7 @@ by name and no other port of the partition.
      - 350 output delay
      - +29.7
      - +67.8
-     - DR-2, setup -64.9 at SS, hold -213.1 at SS and -199.0 at FF
+     - DR-2, setup -111.2 at SS, hold -68.0 at SS and -78.3 at FF
    * - ``req_credit``
      - 500 output delay, register to register
      - +270.3
@@ -326,9 +328,10 @@ In ``pce_bank_route_8`` the request path's worst setup runs from
 ``req_valid[3]`` into ``u_req.grant_key[125]``, and the outputs' from
 ``g_way[0].u_way/select[0]`` to ``ret_rule[269]``. In flat timing, DR-2's
 hold miss runs from a bank's return registers into the top's return
-register, because the banks' registers sit 41.1 ps behind to 44.0 ps ahead
-of the top's mean at SS (``make top-clocks`` on ``pimento_pce_route_5``).
-Those flat figures rest on a layout with 32,996 routing violations.
+register, and DR-1's from the top's request copies into a bank's request
+buffers, because the banks' registers sit 54.7 ps ahead to 230.2 ps behind
+the top's mean at SS (``make top-clocks`` on ``pimento_pce_route_6``).
+Those flat figures rest on a layout with 36,382 routing violations.
 
 Test inputs
 -----------
@@ -376,8 +379,12 @@ shift clock and has no constrained mode of its own, because its paths are the
 functional ones, timed at 1.0 GHz in ``func``. Each chain *k* runs from
 ``test_scan_in[k]`` through the top's own segment *k* and then chain *k* of
 ``u_bank0`` to ``u_bank3`` to ``test_scan_out[k]``. The routed netlists of
-``pimento_pce_route_4`` hold chains of 8,731, 8,736, 8,732 and 8,736 flops
-(run ``netlist_checks_5``), and the chain order is given in Scan map.
+``pimento_pce_route_6`` hold chains of 8,732, 8,737, 8,732 and 8,737 flops
+(run ``netlist_checks_6``), and the chain order is given in Scan map.
+``make scan-timing`` times every shift hop of both levels. The partition's
+hops meet hold by 11.6 ps at FF, and 80 of the top's miss it, by up to
+229.0 ps at FF (run ``pimento_pce_route_6``), from the same late leaves as
+the functional hold misses.
 
 Memory BIST takes this order:
 
@@ -385,7 +392,7 @@ Memory BIST takes this order:
 #. Release ``rst_n`` and wait at least 16 cycles.
 #. Drive ``test_bist_start`` high for at least one cycle.
 #. Wait for ``test_bist_done``, which rises less than 6,000 cycles after
-   ``test_bist_start`` (2,567 in run ``netlist_checks_5``) and stays high
+   ``test_bist_start`` (2,567 in run ``netlist_checks_6``) and stays high
    until reset. ``test_bist_fail`` is valid from then, one bit
    per macro (see Interface, Memory BIST, and BIST map).
 #. Hold ``rst_n`` low, clear ``test_bist_mode``, and keep ``rst_n`` low for at

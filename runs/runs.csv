@@ -120,3 +120,4 @@ pimento_pce_route_5,pimento_pce,signoff,-663.0,,-285.9,4931,,13584,,18b998d
 pimento_pce_route_6,pimento_pce,global_route_repair_design,-673.2,,-275.7,5075,,,,890394a
 pimento_pce_route_6,pimento_pce,detail_route_pass_0,,,,,77950,,,890394a
 pimento_pce_route_6,pimento_pce,detail_route_pass_1,,,,,36382,,,890394a
+pimento_pce_route_6,pimento_pce,signoff,-784.0,,-269.7,5075,,13508,,bbddf2b

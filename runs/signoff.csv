@@ -17,17 +17,18 @@ pce_bank,timed_endpoints,34221
 pce_bank,wire_length_um,310113
 pimento_pce,bench_bank_lookups_per_kcycle,1000
 pimento_pce,bench_bist_cycles,2567
-pimento_pce,bench_lookups_per_kcycle,3356
+pimento_pce,bench_lookups_per_kcycle,3367
 pimento_pce,bench_peak_lookups_per_kcycle,4000
-pimento_pce,cell_area_um2,13583.9
+pimento_pce,cell_area_um2,13507.7
 pimento_pce,core_area_um2,161428
 pimento_pce,die_area_um2,164998
-pimento_pce,excepted_endpoints,6
-pimento_pce,exceptions,10
-pimento_pce,hold_slack_ns,-0.285879
+pimento_pce,excepted_endpoints,37
+pimento_pce,exceptions,12
+pimento_pce,hold_slack_ns,-0.269714
 pimento_pce,max_delays_ns,1
 pimento_pce,period_ns,1
-pimento_pce,power_mw,391.898
-pimento_pce,setup_slack_ns,-0.663044
-pimento_pce,timed_endpoints,78842
-pimento_pce,wire_length_um,1.38279e+06
+pimento_pce,power_mw,391.513
+pimento_pce,setup_slack_ns,-0.784047
+pimento_pce,synth_cells,56664
+pimento_pce,timed_endpoints,78826
+pimento_pce,wire_length_um,1.375e+06

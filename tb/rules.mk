@@ -26,12 +26,13 @@ sim: $(TB_BINARY)
 	exit $$status
 
 # A unit proven equal to its version at an earlier commit (tb/equiv.tcl), registers paired by
-# name: $(call equiv_run,folder,module,commit,sources).
+# name: $(call equiv_run,folder,module,commit,sources[,revision of the sources]).
 define equiv_run
 	mkdir -p $(BUILD)/$(1)
 	git show $(3):rtl/$(2).v > $(BUILD)/$(1)/$(2)_reference.v
+	$(foreach file,$(if $(5),$(4)),git show $(5):$(file) > $(BUILD)/$(1)/$(notdir $(file));)
 	@yosys -q -l $(BUILD)/$(1)/$(1).log -c tb/equiv.tcl -- \
-	  $(2) $(BUILD)/$(1)/$(2)_reference.v $(4) > /dev/null 2>&1; \
+	  $(2) $(BUILD)/$(1)/$(2)_reference.v $(if $(5),$(addprefix $(BUILD)/$(1)/,$(notdir $(4))),$(4)) > /dev/null 2>&1; \
 	  status=$$?; \
 	  grep -E '^Proved|^Found [0-9]+ \$$equiv|are proven|Unproven|successfully proven|^ERROR' $(BUILD)/$(1)/$(1).log; \
 	  exit $$status
@@ -41,8 +42,11 @@ endef
 CACHE_EQUIV_REFERENCE ?= 8a98901
 CACHE_EQUIV_RTL ?= rtl/pce_cache_slice.v rtl/pce_rule_cache.v
 
-# the configuration unit against its last version before the answer slices
+# the configuration unit against its last version before the answer slices. The sliced side is
+# read at the slices' own commit, because the rule write drain that followed (8a8c019) changed the
+# unit's function, which the bench checks.
 CONFIG_EQUIV_REFERENCE ?= 6915e6d
+CONFIG_EQUIV_REVISION ?= 5f409b5
 CONFIG_EQUIV_RTL ?= rtl/pce_answer_slice.v rtl/pce_config.v
 
 .PHONY: cache-equiv config-equiv
@@ -51,4 +55,4 @@ cache-equiv:
 	$(call equiv_run,cache_equiv,pce_rule_cache,$(CACHE_EQUIV_REFERENCE),$(CACHE_EQUIV_RTL))
 
 config-equiv:
-	$(call equiv_run,config_equiv,pce_config,$(CONFIG_EQUIV_REFERENCE),$(CONFIG_EQUIV_RTL))
+	$(call equiv_run,config_equiv,pce_config,$(CONFIG_EQUIV_REFERENCE),$(CONFIG_EQUIV_RTL),$(CONFIG_EQUIV_REVISION))
