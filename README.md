@@ -33,8 +33,8 @@ One gap in sign-off itself is open at both levels: its timer drops the clock
 behind every clock gate in the `shift` mode, so `make scan-timing` stands in
 for the scan shift hops (see Open). The figures below name the run that made
 them (rows of `runs/runs.csv`; bench, coverage and mutant figures are CI's).
-CI passed on commit 45d173d in a fresh clone in 17.2 min (1,029 s), against
-an aim of 20 min.
+CI passed on commit b01badd in a fresh clone in 20.6 min (1,237 s), against
+an aim of 20 min; the commits after it change only the README.
 
 - `pce_bank` (run `pce_bank_route_8`): SIGNOFF PASS, 28 checks passing with
   `--record`. Setup is met by 18.8 ps into the registers and by 29.4 ps at
