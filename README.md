@@ -26,12 +26,15 @@ bands. The routed partition is in `runs/pce_bank_route.png` (run
 SIGNOFF PASS on the partition built from an empty build folder with the
 flow of commit 33aec0c (run `pce_bank_route_8`), and again, with the same
 layout, when both levels were rebuilt at 7400b40 and 890394a (run
-`pimento_pce_route_6`). `pimento_pce` is routed but not signed off: its
+`pimento_pce_route_6`) and from an empty build folder at 55f60bd (run
+`layout_gaps_1`). `pimento_pce` is routed but not signed off: its
 sign-off on `pimento_pce_route_6` (RTL of 890394a, sign-off at bbddf2b) ends
 with SIGNOFF FAIL, and every miss of the top is listed in `signoff/pending`.
-One gap in sign-off itself is open at both levels: its timer drops the clock
-behind every clock gate in the `shift` mode, so `make scan-timing` stands in
-for the scan shift hops (see Open). The figures below name the run that made
+Two gaps in sign-off itself are open at both levels: its timer drops the
+clock behind every clock gate in the `shift` mode, so `make scan-timing`
+stands in for the scan shift hops, and its layout check reads some windows of
+a large die with a deck that drops gaps at short edges, so `make layout-gaps`
+measures the whole die; that check fails on the partition (see Open). The figures below name the run that made
 them (rows of `runs/runs.csv`; bench, coverage and mutant figures are CI's).
 CI passed on commit b01badd in a fresh clone in 20.6 min (1,237 s), against
 an aim of 20 min; the commits after it change only the README.
@@ -43,7 +46,11 @@ an aim of 20 min; the commits after it change only the README.
   on VDD and 0.29% on VSS. The partition keeps its signals out of 21 bands
   of M6 in its west 13.0 um, so that the top's nets on M7 over a bank can
   step down to the spine there. `make scan-timing` times its 4,902 scan hop
-  endpoints with every one clocked: hold +11.6 ps at FF.
+  endpoints with every one clocked: hold +11.6 ps at FF. `make layout-gaps`
+  fails on its whole GDS (run `layout_gaps_1`): 3,709 gaps of 21.0 nm on M3
+  between the pads of the grid's M2 to M5 via stacks and the signal wires on
+  the next track, against the 25 nm that the design rule manual asks at such
+  a tip (M3.S.2); it finds no gap under a least spacing and no narrow cut.
 - `pimento_pce` (run `pimento_pce_route_6`, the current RTL): global route
   overflows 5,075 times, and detailed routing, bounded to two passes, ends
   with 36,382 violations. Sign-off (SIGNOFF FAIL, 20 passed; failed: slack,
@@ -79,6 +86,7 @@ an aim of 20 min; the commits after it change only the README.
 | `pimento_pce` | routed with its global route's overflow (5,075) and detailed routing bounded to two passes (36,382 violations); sign-off fails in slack, electrical and constrained, and is open in equiv, rtl, routing, drc, lvs and clocks (run `pimento_pce_route_6`) |
 | netlist checks | on the routed netlists of `pce_bank_route_8` and `pimento_pce_route_6`: scan shift through every chain, four-state reset, BIST, the sweep of a planted fault in each of the 52 macros and the macro paths pass (run `netlist_checks_6`) |
 | flat timing | fails in every mode on `pimento_pce_route_6`: DR-1 setup -164.5 ps at SS and hold -179.3 ps at FF, DR-2 setup -111.2 ps at SS and hold -78.3 ps at FF |
+| layout gaps | `make layout-gaps` on the whole die of each level's GDS fails: `pce_bank` 3,709 M3.S.2 gaps of 21.0 nm at the grid's via stacks; `pimento_pce` not yet measured (run `layout_gaps_1`) |
 | scan shift timing | `make scan-timing`: `pce_bank` passes, `pimento_pce` fails hold by 229.0 ps at FF on 80 of 15,657 hop endpoints (`pimento_pce_route_6`) |
 
 Open, with their figures and causes:
@@ -97,6 +105,27 @@ Open, with their figures and causes:
   analysis kept (`SCAN_KEEP_CASE=1`) it fails on both levels for the
   endpoints without a clock. The item stays open in `signoff/pending` as a
   tool row.
+- Sign-off's layout check runs the flow's KLayout deck on 36 windows of
+  10 um or a fifth of a die, whichever is more, and in that deck M1.S.1 to
+  M3.S.1 drop every marker that touches an edge shorter than 36 nm while
+  M1.S.2 to M3.S.2 keep only markers that touch no edge longer than 36 nm, so
+  a gap beside a wire's end, or a tip facing a side, is never reported: a
+  10 nm gap from an 18 nm M1 wire's end to another wire's side gives it no
+  marker. `make layout-gaps` (`scripts/layout_gaps.py`) stands in on the
+  whole die of each level: every gap under a metal's least spacing at any
+  edge, M2's and M3's spacings at short edges (S.2 to S.5 of the ASAP7 design
+  rule manual, Table 3.12.1) and every cut under a via's least width. It
+  leaves out M1's spacings at short edges, which the kit's own cells break,
+  and the corner-to-corner spacing. `make layout-gaps-test` runs it on twelve
+  small layouts in CI. Its results (run `layout_gaps_1`):
+  - `pce_bank`: 3,709 gaps of 21.0 nm on M3, each from the 34 nm end of an M3
+    pad of the grid's M2 to M5 via stacks to a signal wire's side on the next
+    track, against 25 nm (M3.S.2). The technology LEF lets the router keep
+    18 nm there. Keeping the router off those tracks beside each pad needs a
+    new run of both levels.
+  - `pimento_pce`: not yet measured at this commit.
+  The item stays open in `signoff/pending` as a tool row, with a row for
+  each level's misses.
 - The top's global route overflows 5,075 times after the tree, in the
   middle of the spine, on M7 over the banks' west strip and on edges over
   the banks with no track (runs `pimento_pce_route_3` to `_6`). The
@@ -207,7 +236,7 @@ sign-off is the installed `signoff` command, which the project configures in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): model tests, the floorplan check's cases, `signoff run --only lock,design,bench,coverage,mutants` on both levels, placement of `pce_bank` with its checks and views, `signoff run --early` on both levels, and the floorplan check |
+| `make ci` | the test command (`.ci/run` calls it): model tests, the floorplan check's cases, the gap check's cases, `signoff run --only lock,design,bench,coverage,mutants` on both levels, placement of `pce_bank` with its checks and views, `signoff run --early` on both levels, and the floorplan check |
 | `make sim` | every bench run in Verilator, directly |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `make bank-place`, `make bank-cts`, `make bank-route`, `make bank-final` | the partition through each stage |
@@ -219,6 +248,7 @@ sign-off is the installed `signoff` command, which the project configures in
 | `make bank-clocks`, `make top-clocks` | insertion delay and skew, one corner a session, and the partitions' registers against the top's |
 | `make netlist-checks` | scan shift, four-state reset, BIST with planted faults and macro paths on the final netlists |
 | `make flat-timing`, `make ir-levels`, `make layout-figures` | flat timing of both levels, the drop across both levels, and the figures sign-off does not measure |
+| `make layout-gaps` | on the whole die of each level's final GDS, every gap under a metal's least spacing at any edge, M2's and M3's spacings at short edges, and every cut under a via's least width (the stand-in for sign-off's windows and its deck's short edges); `make layout-gaps-test` runs it on small layouts that it must pass or fail |
 | `make scan-timing` | setup and hold of every scan shift hop of both levels with the clock gates' SE pins left free, from the sign-off netlists and SPEF (the stand-in for sign-off's `shift` mode behind clock gates) |
 | `make bank-port-slack`, `make top-port-slack` | the worst slack at each group of a level's ports, per mode and corner, from its sign-off netlist and SPEF |
 | `make bank-abstract`, `make top-abstract` | the flow's LEF and Liberty of each level for the level above, one corner a session |
