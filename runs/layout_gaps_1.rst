@@ -69,3 +69,8 @@ stack, 34 nm tall and 90 nm wide, whose west end faces the side of a signal
 wire on the next M3 track. At (4.935, 59.40) um the pad spans x 4.935 to
 5.025 um and the wire's east side is at 4.914 um. The technology LEF lets the
 router keep 18 nm there, where the manual asks 25.
+
+With the grid's M3 pads kept clear (run ``pce_bank_route_9``, flow of e12aaf7),
+the check finds no marker on the partition's whole GDS::
+
+    layout_gaps: PASS, 0 markers

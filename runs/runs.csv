@@ -121,3 +121,4 @@ pimento_pce_route_6,pimento_pce,global_route_repair_design,-673.2,,-275.7,5075,,
 pimento_pce_route_6,pimento_pce,detail_route_pass_0,,,,,77950,,,890394a
 pimento_pce_route_6,pimento_pce,detail_route_pass_1,,,,,36382,,,890394a
 pimento_pce_route_6,pimento_pce,signoff,-784.0,,-269.7,5075,,13508,,bbddf2b
+pce_bank_route_9,pce_bank,signoff,13.6,0,12.6,0,0,3665.9,21041,e12aaf7

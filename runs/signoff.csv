@@ -3,18 +3,18 @@ pce_bank,bench_bank_lookups_per_kcycle,1000
 pce_bank,bench_bist_cycles,2567
 pce_bank,bench_lookups_per_kcycle,3367
 pce_bank,bench_peak_lookups_per_kcycle,4000
-pce_bank,cell_area_um2,3729.75
+pce_bank,cell_area_um2,3665.94
 pce_bank,core_area_um2,29238.6
 pce_bank,die_area_um2,30033.4
 pce_bank,excepted_endpoints,0
 pce_bank,exceptions,9
-pce_bank,hold_slack_ns,0.011554
+pce_bank,hold_slack_ns,0.012641
 pce_bank,period_ns,1
-pce_bank,power_mw,82.1371
-pce_bank,setup_slack_ns,0.01875
+pce_bank,power_mw,81.9597
+pce_bank,setup_slack_ns,0.013624
 pce_bank,synth_cells,12622
 pce_bank,timed_endpoints,34221
-pce_bank,wire_length_um,310113
+pce_bank,wire_length_um,310628
 pimento_pce,bench_bank_lookups_per_kcycle,1000
 pimento_pce,bench_bist_cycles,2567
 pimento_pce,bench_lookups_per_kcycle,3367

@@ -24,33 +24,40 @@ bands. The routed partition is in `runs/pce_bank_route.png` (run
 
 `pce_bank` is signed off: `signoff run signoff/pce_bank.toml` ends with
 SIGNOFF PASS on the partition built from an empty build folder with the
-flow of commit 33aec0c (run `pce_bank_route_8`), and again, with the same
-layout, when both levels were rebuilt at 7400b40 and 890394a (run
-`pimento_pce_route_6`) and from an empty build folder at 55f60bd (run
-`layout_gaps_1`). `pimento_pce` is routed but not signed off: its
-sign-off on `pimento_pce_route_6` (RTL of 890394a, sign-off at bbddf2b) ends
-with SIGNOFF FAIL, and every miss of the top is listed in `signoff/pending`.
+flow of commit e12aaf7 (run `pce_bank_route_9`), whose grid keeps signal
+wires off the M3 pads of its via stacks. The partition before that change,
+run `pce_bank_route_8` (flow of 33aec0c, rebuilt with the same layout at
+7400b40, 890394a and 55f60bd), also ended with SIGNOFF PASS, but holds
+3,709 M3 gaps under the design rule manual's M3.S.2 that sign-off does not
+see (run `layout_gaps_1`); it is the partition inside the top's route_6
+layout and behind every partition figure below that names it.
+`pimento_pce` is routed but not signed off: its sign-off on
+`pimento_pce_route_6` (RTL of 890394a, sign-off at bbddf2b, with
+`pce_bank_route_8` inside) ends with SIGNOFF FAIL, and every miss of the top
+is listed in `signoff/pending`. The top has not been built on
+`pce_bank_route_9`.
 Two gaps in sign-off itself are open at both levels: its timer drops the
 clock behind every clock gate in the `shift` mode, so `make scan-timing`
 stands in for the scan shift hops, and its layout check reads some windows of
 a large die with a deck that drops gaps at short edges, so `make layout-gaps`
-measures the whole die; that check fails on the partition (see Open). The figures below name the run that made
+measures the whole die (see Open). The figures below name the run that made
 them (rows of `runs/runs.csv`; bench, coverage and mutant figures are CI's).
 CI passed on commit b01badd in a fresh clone in 20.6 min (1,237 s), against
 an aim of 20 min; the commits after it change only the README.
 
-- `pce_bank` (run `pce_bank_route_8`): SIGNOFF PASS, 28 checks passing with
-  `--record`. Setup is met by 18.8 ps into the registers and by 29.4 ps at
-  the return outputs, hold by 11.6 ps at FF, the port registers lie within
-  43.6 ps of their mean, clock slew is 34.3 ps at TT, and the drop is 0.21%
-  on VDD and 0.29% on VSS. The partition keeps its signals out of 21 bands
+- `pce_bank` (run `pce_bank_route_9`): SIGNOFF PASS, 27 checks passing with
+  `--record`. Setup is met by 31.0 ps into the registers and by 13.6 ps at
+  the return outputs, hold by 12.6 ps at FF, the port registers lie within
+  31.6 ps of their mean, clock slew is 32.9 ps at TT, and the drop is 0.26%
+  on VDD and 0.24% on VSS. The partition keeps its signals out of 21 bands
   of M6 in its west 13.0 um, so that the top's nets on M7 over a bank can
-  step down to the spine there. `make scan-timing` times its 4,902 scan hop
-  endpoints with every one clocked: hold +11.6 ps at FF. `make layout-gaps`
-  fails on its whole GDS (run `layout_gaps_1`): 3,709 gaps of 21.0 nm on M3
-  between the pads of the grid's M2 to M5 via stacks and the signal wires on
-  the next track, against the 25 nm that the design rule manual asks at such
-  a tip (M3.S.2); it finds no gap under a least spacing and no narrow cut.
+  step down to the spine there, and out of 63,052 M3 obstructions 7 nm wider
+  than the M3 pads of its grid's via stacks. `make layout-gaps` finds no
+  marker on its whole GDS. The netlist checks, `make scan-timing`, the port
+  slack, flat timing, the drop across levels and the views have not been run
+  on it; their partition figures below are of `pce_bank_route_8`, where
+  `make scan-timing` timed 4,902 scan hop endpoints, every one clocked, with
+  hold +11.6 ps at FF.
 - `pimento_pce` (run `pimento_pce_route_6`, the current RTL): global route
   overflows 5,075 times, and detailed routing, bounded to two passes, ends
   with 36,382 violations. Sign-off (SIGNOFF FAIL, 20 passed; failed: slack,
@@ -82,11 +89,11 @@ an aim of 20 min; the commits after it change only the README.
 | protocol models | with the rule write drain and every lane's results checked against its earlier keys' rules, the four main runs and `pipeline_whole` end with no error and the twelve broken variants stop with their errors (`make model`; Protocol models gives the states and times) |
 | RTL | complete at `WAYS` = 4; changed after the freeze at the top only (see RTL freeze) |
 | bench | 12 runs pass in Verilator, with a check in each that no lane is given a rule write's old rule after its new one, the quiet-bank and busy-bank rule write cases in `config`, and the lanes' one configuration packet a cycle in `peak`; coverage and mutants pass at both levels in CI; the top's three surviving mutants are the listed ones of `bench_mutants_1` |
-| `pce_bank` | SIGNOFF PASS from an empty build folder with its M6 bands (run `pce_bank_route_8`, flow of 33aec0c), and before them (run `pce_bank_route_7`, 4142af5) |
+| `pce_bank` | SIGNOFF PASS from an empty build folder with its grid's M3 pads kept clear (run `pce_bank_route_9`, flow of e12aaf7), and before that with its M6 bands (run `pce_bank_route_8`, flow of 33aec0c), and before them (run `pce_bank_route_7`, 4142af5) |
 | `pimento_pce` | routed with its global route's overflow (5,075) and detailed routing bounded to two passes (36,382 violations); sign-off fails in slack, electrical and constrained, and is open in equiv, rtl, routing, drc, lvs and clocks (run `pimento_pce_route_6`) |
 | netlist checks | on the routed netlists of `pce_bank_route_8` and `pimento_pce_route_6`: scan shift through every chain, four-state reset, BIST, the sweep of a planted fault in each of the 52 macros and the macro paths pass (run `netlist_checks_6`) |
 | flat timing | fails in every mode on `pimento_pce_route_6`: DR-1 setup -164.5 ps at SS and hold -179.3 ps at FF, DR-2 setup -111.2 ps at SS and hold -78.3 ps at FF |
-| layout gaps | `make layout-gaps` on the whole die of each level's GDS fails: `pce_bank` 3,709 M3.S.2 gaps of 21.0 nm at the grid's via stacks; `pimento_pce` not yet measured (run `layout_gaps_1`) |
+| layout gaps | `make layout-gaps` on the whole die of each level's GDS: `pce_bank` passes (`pce_bank_route_9`; 3,709 M3.S.2 gaps of 21.0 nm at the grid's via stacks in `pce_bank_route_8`); `pimento_pce` not yet measured (run `layout_gaps_1`) |
 | scan shift timing | `make scan-timing`: `pce_bank` passes, `pimento_pce` fails hold by 229.0 ps at FF on 80 of 15,657 hop endpoints (`pimento_pce_route_6`) |
 
 Open, with their figures and causes:
@@ -118,14 +125,15 @@ Open, with their figures and causes:
   leaves out M1's spacings at short edges, which the kit's own cells break,
   and the corner-to-corner spacing. `make layout-gaps-test` runs it on twelve
   small layouts in CI. Its results (run `layout_gaps_1`):
-  - `pce_bank`: 3,709 gaps of 21.0 nm on M3, each from the 34 nm end of an M3
-    pad of the grid's M2 to M5 via stacks to a signal wire's side on the next
-    track, against 25 nm (M3.S.2). The technology LEF lets the router keep
-    18 nm there. Keeping the router off those tracks beside each pad needs a
-    new run of both levels.
+  - `pce_bank`: no marker (run `pce_bank_route_9`). In `pce_bank_route_8` it
+    found 3,709 gaps of 21.0 nm on M3, each from the 34 nm end of an M3 pad
+    of the grid's M2 to M5 via stacks to a signal wire's side on the next
+    track, against 25 nm (M3.S.2), since the technology LEF lets the router
+    keep 18 nm there; the partition's grid now keeps the router 25 nm from
+    those pads.
   - `pimento_pce`: not yet measured at this commit.
-  The item stays open in `signoff/pending` as a tool row, with a row for
-  each level's misses.
+
+  The item stays open in `signoff/pending` as a tool row.
 - The top's global route overflows 5,075 times after the tree, in the
   middle of the spine, on M7 over the banks' west strip and on edges over
   the banks with no track (runs `pimento_pce_route_3` to `_6`). The
@@ -158,24 +166,24 @@ Open, with their figures and causes:
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` setup +18.8 ps into registers and +29.4 ps at outputs at SS (func, bist); `pimento_pce` -784.0 ps (func), -677.3 ps (bist) | `pce_bank_route_8`, `pimento_pce_route_6` |
-| hold at FF | met with 10 ps uncertainty | `pce_bank` +11.6 ps; `pimento_pce` -269.7 ps (-193.5 ps at SS) | `pce_bank_route_8`, `pimento_pce_route_6` |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | `pce_bank` setup +31.0 ps into registers and +13.6 ps at outputs at SS (func, bist); `pimento_pce` -784.0 ps (func), -677.3 ps (bist) | `pce_bank_route_9`, `pimento_pce_route_6` |
+| hold at FF | met with 10 ps uncertainty | `pce_bank` +12.6 ps; `pimento_pce` -269.7 ps (-193.5 ps at SS) | `pce_bank_route_9`, `pimento_pce_route_6` |
 | partition budgets | `req_*` arrive at 350 ps, `ret_*` leave with 350 ps | inside the bank met: +17.0 ps on the request inputs and +29.7 ps at the return outputs at SS (`make bank-port-slack`); flat on the routed top: DR-1 setup -164.5 ps, hold -179.3 ps; DR-2 setup -111.2 ps, hold -78.3 ps | `pce_bank_route_8`, `pimento_pce_route_6` (flat) |
 | lookups, four lanes, no locality | at least 2,400 per 1,000 cycles | 3,367 | bench, workload |
 | lookups, every key hits | at least 4,000 per 1,000 cycles | 4,000 | bench, peak |
 | one bank under conflict | at least 1,000 per 1,000 cycles | 1,000 (one, two, three and four lanes) | bench, bank |
 | memory BIST | all 52 macros, under 6,000 cycles, pass or fail per macro | 2,567 cycles; a fault planted in each of the 52 macros in turn flags exactly its own bit | bench, `netlist_checks_6` |
 | macro paths | at most one cell at a macro input, none on read data | met by the partition's 12 macros and the top's 4 | `netlist_checks_6` |
-| `pce_bank` size | 12,500 planned, at most 40,000; 12 macros | 12,622 cells at synthesis, 21,651 placed; 12 macros | `pce_bank_route_8` |
+| `pce_bank` size | 12,500 planned, at most 40,000; 12 macros | 12,622 cells at synthesis, 21,041 placed; 12 macros | `pce_bank_route_9` |
 | `pimento_pce` size | 55,000 planned, at most 110,000; 4 macros | 56,664 cells at synthesis, 74,371 placed; 4 macros | `pimento_pce_route_6` |
 | partition utilization | 52% at the start | 52% in the floorplan; die 249.97 x 120.15 um (30,033 um2, goal 31,000) | `pce_bank_route_8` |
 | outline | near 1.6:1 (1.52 to 1.68), die at most 165,000 um2, channels at most 12 um | routed 328.37 x 502.47 um, 1.53, 164,998 um2, channels 2.97 and 11.61 um; global route overflow 5,075 after the tree | `pimento_pce_route_6` |
 | layers | partition M1 to M6, top to M7, M8 and M9 power | partition routed on M2 to M6; top on M2 to M7, none above | `pce_bank_route_8`, `pimento_pce_route_6` |
 | SLVT | at most 28% of cells | `pce_bank` 10.7% (2,320 of 21,651 in the final netlist); `pimento_pce` 0% (none of 74,371); the whole design 5.8% | `pce_bank_route_8`, `pimento_pce_route_6` (`make layout-figures`) |
-| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.21% VDD, 0.29% VSS; `pimento_pce` 1.41% with the banks' 82.14 mW each (391.5 mW in all); across both levels at most 1.51% (VSS at `u_bank3`) | `pce_bank_route_8`, `pimento_pce_route_6` (`make ir-levels`) |
+| static IR drop | 2% per rail (0.5% partition, 1.5% top) | `pce_bank` 0.26% VDD, 0.24% VSS (`pce_bank_route_9`); `pimento_pce` 1.41% with the banks' 82.14 mW each (391.5 mW in all); across both levels at most 1.51% (VSS at `u_bank3`) | `pce_bank_route_8`, `pimento_pce_route_6` (`make ir-levels`) |
 | scan | four chains per level, lengths within 10% | `pce_bank` 1,217 and 1,218 flops with 28 lockup latches; top 8,732 to 8,737 flops a chain through chain k of each bank, on the routed netlists | `netlist_checks_6` |
 | four-state reset | no control output unknown after reset | passes on both routed netlists | `netlist_checks_6` |
-| clock tree | port registers within 50 ps of their mean, clock slew within 60 ps at TT, bank registers level with the top's | `pce_bank`: port registers 43.6 ps, clock slew 34.3 ps, register insertion 386.0 ps mean with 83.9 ps skew (SS, the flow's extraction); top: port registers 334.4 ps, clock slew 658.4 ps on 69 pins, register insertion 773.6 ps mean with 589.6 ps skew (SS, extracted), bank registers 54.7 ps ahead to 230.2 ps behind the top's mean | `pce_bank_route_8`, `pimento_pce_route_6` |
+| clock tree | port registers within 50 ps of their mean, clock slew within 60 ps at TT, bank registers level with the top's | `pce_bank`: port registers 31.6 ps, clock slew 32.9 ps, register insertion 362.6 ps mean with 120.6 ps skew (SS, the flow's extraction; `pce_bank_route_9`); top: port registers 334.4 ps, clock slew 658.4 ps on 69 pins, register insertion 773.6 ps mean with 589.6 ps skew (SS, extracted), bank registers 54.7 ps ahead to 230.2 ps behind the top's mean | `pce_bank_route_8`, `pimento_pce_route_6` |
 
 ## RTL freeze
 
