@@ -6,7 +6,9 @@ adds this record, on ``6_final.gds`` of the partition rebuilt from an empty
 build folder with the flow of 55f60bd (``make bank-synth`` to ``bank-check``,
 which gave run ``pce_bank_route_8`` again: ``signoff run
 signoff/pce_bank.toml -j 8`` ended with SIGNOFF PASS, 29 passed, with the same
-setup, hold and cell figures). The top's GDS is not measured in this record.
+setup, hold and cell figures). The top was rebuilt from an empty build folder with the same flow
+(``make top-synth`` to ``top-final``), which gave run ``pimento_pce_route_6``
+again (77,950 and 36,382 detailed routing violations).
 
 Why
 ---
@@ -74,3 +76,33 @@ With the grid's M3 pads kept clear (run ``pce_bank_route_9``, flow of e12aaf7),
 the check finds no marker on the partition's whole GDS::
 
     layout_gaps: PASS, 0 markers
+
+pimento_pce
+-----------
+
+The check read the top's GDS, streamed from the rebuilt ``6_final.def`` with
+the flow's ``def2stream.py`` and the route_8 partition's GDS (22 min at four
+threads), with ``--blocks pce_bank``; ``make top-layout-gaps`` on the flow's
+own ``6_final.gds`` was not awaited::
+
+    M1.S.1   FAIL  11 gaps under 18 nm (euclidian), 11 of them touching an edge under 36 nm, 0 inside instances of pce_bank
+    M2.S.1   FAIL  779 gaps under 18 nm (euclidian), 779 of them touching an edge under 36 nm, 1 inside instances of pce_bank
+    M2.S.4   FAIL  2501 tip-to-tip gaps, both tips under 24 nm under 31 nm, 1 inside instances of pce_bank
+    M3.S.1   FAIL  4327 gaps under 18 nm (euclidian), 2603 of them touching an edge under 36 nm, 0 inside instances of pce_bank
+    M3.S.2   FAIL  22116 tip-to-side gaps under 25 nm, 14836 inside instances of pce_bank
+    M3.S.4   FAIL  1096 tip-to-tip gaps, both tips under 24 nm under 31 nm, 0 inside instances of pce_bank
+    M4.S.1   FAIL  853 gaps under 24 nm (projection), 1 inside instances of pce_bank
+    M5.S.1   FAIL  196 gaps under 24 nm (projection), 0 inside instances of pce_bank
+    M6.S.1   FAIL  161 gaps under 32 nm (projection), 9 inside instances of pce_bank
+    M7.S.1   FAIL  12 gaps under 32 nm (projection), 4 inside instances of pce_bank
+    V3.W.1   FAIL  9 cuts under 18 nm (euclidian), 2 inside instances of pce_bank
+    V4.W.1   FAIL  4 cuts under 24 nm (euclidian), 4 inside instances of pce_bank
+    layout_gaps: FAIL, 32065 markers
+
+The other rules (M2.S.2, M2.S.3, M2.S.5, M3.S.3, M3.S.5, M8.S.1, M9.S.1,
+V1.W.1, V2.W.1, V5.W.1 to V8.W.1) found none. The six places of the issue's
+report each have a marker within 2 nm: M1 gaps of 17.0 nm at (8.056,
+157.780) and (40.348, 260.990) um, M3 gaps of 14.0, 5.0 and 3.0 nm at
+(7.827, 342.336), (5.265, 317.998) and (2.699, 303.219) um, and a V4 cut
+12.5 nm wide at (82.627, 205.461) um. Of the M3.S.2 markers west of the
+banks, 5,371 are 21.0 nm on rail rows, at the top grid's via-stack pads.

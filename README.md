@@ -40,10 +40,10 @@ Two gaps in sign-off itself are open at both levels: its timer drops the
 clock behind every clock gate in the `shift` mode, so `make scan-timing`
 stands in for the scan shift hops, and its layout check reads some windows of
 a large die with a deck that drops gaps at short edges, so `make layout-gaps`
-measures the whole die (see Open). The figures below name the run that made
+measures the whole die; the top fails it (see Open). The figures below name the run that made
 them (rows of `runs/runs.csv`; bench, coverage and mutant figures are CI's).
-CI passed on commit b01badd in a fresh clone in 20.6 min (1,237 s), against
-an aim of 20 min; the commits after it change only the README.
+CI passed on commit f591596 in a fresh clone in 17.7 min (1,061 s); the
+commit after it changes only documents.
 
 - `pce_bank` (run `pce_bank_route_9`): SIGNOFF PASS, 27 checks passing with
   `--record`. Setup is met by 31.0 ps into the registers and by 13.6 ps at
@@ -93,7 +93,7 @@ an aim of 20 min; the commits after it change only the README.
 | `pimento_pce` | routed with its global route's overflow (5,075) and detailed routing bounded to two passes (36,382 violations); sign-off fails in slack, electrical and constrained, and is open in equiv, rtl, routing, drc, lvs and clocks (run `pimento_pce_route_6`) |
 | netlist checks | on the routed netlists of `pce_bank_route_8` and `pimento_pce_route_6`: scan shift through every chain, four-state reset, BIST, the sweep of a planted fault in each of the 52 macros and the macro paths pass (run `netlist_checks_6`) |
 | flat timing | fails in every mode on `pimento_pce_route_6`: DR-1 setup -164.5 ps at SS and hold -179.3 ps at FF, DR-2 setup -111.2 ps at SS and hold -78.3 ps at FF |
-| layout gaps | `make layout-gaps` on the whole die of each level's GDS: `pce_bank` passes (`pce_bank_route_9`; 3,709 M3.S.2 gaps of 21.0 nm at the grid's via stacks in `pce_bank_route_8`); `pimento_pce` not yet measured (run `layout_gaps_1`) |
+| layout gaps | `make layout-gaps` on the whole die of each level's GDS: `pce_bank` passes (`pce_bank_route_9`; 3,709 M3.S.2 gaps of 21.0 nm at the grid's via stacks in `pce_bank_route_8`); `pimento_pce` fails with 32,065 markers, the gaps beside wire ends among them (`pimento_pce_route_6`; run `layout_gaps_1`) |
 | scan shift timing | `make scan-timing`: `pce_bank` passes, `pimento_pce` fails hold by 229.0 ps at FF on 80 of 15,657 hop endpoints (`pimento_pce_route_6`) |
 
 Open, with their figures and causes:
@@ -131,7 +131,20 @@ Open, with their figures and causes:
     track, against 25 nm (M3.S.2), since the technology LEF lets the router
     keep 18 nm there; the partition's grid now keeps the router 25 nm from
     those pads.
-  - `pimento_pce`: not yet measured at this commit.
+  - `pimento_pce` (run `pimento_pce_route_6`, rebuilt from an empty build
+    folder with the flow of 55f60bd, with `pce_bank_route_8` inside):
+    32,065 markers. Gaps under the least spacing: 11 on M1 (17.0 nm at
+    (8.056, 157.780) um), 779 on M2, 4,327 on M3 (down to 3.0 nm at
+    (2.699, 303.219) um), 853 on M4, 196 on M5, 161 on M6 and 12 on M7; at
+    short edges 2,501 tip-to-tip gaps on M2 and, on M3, 22,116 tip-to-side
+    gaps (14,836 of them the route_8 partition's via-stack pads, 5,371 more
+    at the top grid's) and 1,096 tip-to-tip gaps; 9 V3 cuts under 18 nm and
+    4 V4 cuts under 24 nm (12.5 nm at (82.627, 205.461) um), all four inside
+    the banks' outlines, where the partition's own GDS has none. They come
+    from detailed routing bounded to two passes over an overflowing global
+    route and from the grids' via-stack pads; the top's grid does not yet
+    keep the router off its pads, and the top has not been built on
+    `pce_bank_route_9`.
 
   The item stays open in `signoff/pending` as a tool row.
 - The top's global route overflows 5,075 times after the tree, in the
