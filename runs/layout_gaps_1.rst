@@ -82,8 +82,8 @@ pimento_pce
 
 The check read the top's GDS, streamed from the rebuilt ``6_final.def`` with
 the flow's ``def2stream.py`` and the route_8 partition's GDS (22 min at four
-threads), with ``--blocks pce_bank``; ``make top-layout-gaps`` on the flow's
-own ``6_final.gds`` was not awaited::
+threads), with ``--blocks pce_bank``, and ``make top-layout-gaps`` read the
+flow's own ``6_final.gds`` with the same result, line for line::
 
     M1.S.1   FAIL  11 gaps under 18 nm (euclidian), 11 of them touching an edge under 36 nm, 0 inside instances of pce_bank
     M2.S.1   FAIL  779 gaps under 18 nm (euclidian), 779 of them touching an edge under 36 nm, 1 inside instances of pce_bank
